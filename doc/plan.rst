@@ -156,7 +156,7 @@ The first plan assumed 26,000 cells a partition at about 0.12 um2 a cell, a 52 x
 The weighting's eight 16 x 16 multipliers and the synthesis without ABC, which keeps the adders fast at the slow corner, account for most of the difference. With four hypotheses the top holds ten macros: four 256x64 correlation macros (16.72 x 42 um) and the six 256x128 accumulator macros (16.72 x 84 um). The partition row is about 4 x 82 + 3 x 12 = 364 um wide, and each side region beside it holds an accumulator stack.
 
 - The four partitions stand along the south edge, centered, in R0, with 12 um channels between them (244 um in all). Lane pins enter from the south edge straight below each partition's lane pins.
-- Every macro pin lies on the macro's west edge on M4, so the macros stand (R0, or MY with the pins east) and never lie. The accumulator macros stand three a side in the regions beside the partition row, the even ones beside u_chan0 and the odd ones beside u_chan3, with pins toward the partitions and a 6 um pin channel each (3 x 22.7 = 68.2 um). The die width is the larger of what 52% gives and the partition row plus both stacks with 2 um margins.
+- Every macro pin lies on the macro's west edge on M4, so the macros stand (R0, or MY with the pins east) and never lie. The accumulator macros stand three a side in the regions beside the partition row, the even ones beside u_chan0 and the odd ones beside u_chan3, with pins toward the partitions and an 8 um pin channel each (3 x 24.7 = 74.2 um), wide enough to hold one pair of the 5.4 um M5 supply straps between the macro halos. The die width is the larger of what 52% gives and the partition row plus both stacks with 2 um margins.
 - The correlation macros stand in one row along the north edge above the middle of the partition row, in back-to-back pairs whose pins face shared logic channels.
 - The strip of the north band below that row holds the lockstep, admission, selection and the four-panel sum above the middle of the partition row, where the four 64-bit payload buses converge. Summed words go west or east to their engine.
 - The output stage and the dec_* pins sit at the north edge. The registers, clock divider and reset synchronizers sit in the north-west corner beside the west pins.

@@ -13,3 +13,8 @@ check-placed:
 # setup slack at the slow corner by clock, with the worst paths
 slack:
 	$(OPENROAD_CMD) $(project)/scripts/report_slack.tcl
+
+# any project script in a session with the flow's settings (make ... tcl TCL=path)
+.PHONY: tcl
+tcl:
+	$(OPENROAD_CMD) $(TCL)

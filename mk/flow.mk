@@ -2,13 +2,17 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 FLOW_DIR  ?= build/flow
 
+# SET_RC_TCL serves the project's own scripts; the flow's steps source the
+# platform's file, so the hooks source flow/set_rc.tcl themselves
+
 # the platform's list and DFFHQx4, which has no scan twin; only make's command
 # line overrides the platform's own setting
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR)/$(1) \
-  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" views=$(CURDIR)/$(FLOW_DIR)/gf_chan/views \
+  SET_RC_TCL=$(CURDIR)/flow/set_rc.tcl chan_gds=$(CURDIR)/$(FLOW_DIR)/gf_chan/results/asap7/gf_chan/base/6_final.gds
 
 results = $(FLOW_DIR)/$(1)/results/asap7/$(1)/base
 chan    = $(call results,gf_chan)
@@ -17,8 +21,8 @@ views   = $(FLOW_DIR)/gf_chan/views
 
 rtl_sources := $(wildcard rtl/*.sv)
 
-.PHONY: synth-chan floorplan-chan place-chan cts-chan views-chan
-.PHONY: synth-rx floorplan-rx place-rx place check-floorplan
+.PHONY: synth-chan floorplan-chan place-chan cts-chan views-chan grt-chan route-chan final-chan gds-chan
+.PHONY: synth-rx floorplan-rx place-rx place check-floorplan cts-rx grt-rx route-rx final-rx gds-rx
 
 # gf_chan
 synth-chan: $(chan)/1_synth.odb
@@ -43,14 +47,32 @@ $(chan)/2_floorplan.odb: $(chan)/1_synth.odb constraints/gf_chan_func.sdc flow/g
 $(chan)/3_place.odb: $(chan)/2_floorplan.odb scripts/scan_stitch.tcl
 	$(call orfs,gf_chan) do-place
 
-$(chan)/4_cts.odb: $(chan)/3_place.odb flow/gf_chan/clock.tcl
+$(chan)/4_cts.odb: $(chan)/3_place.odb flow/gf_chan/pre_clock.tcl flow/gf_chan/clock.tcl
 	$(call orfs,gf_chan) do-cts
 
-# partition views from the placed block, one corner a session
-$(views)/gf_chan_%.lib: $(chan)/3_place.odb scripts/write_views.tcl constraints/gf_chan_func.sdc
+$(chan)/5_1_grt.odb: $(chan)/4_cts.odb
+	$(call orfs,gf_chan) do-5_1_grt
+
+$(chan)/5_route.odb: $(chan)/5_1_grt.odb
+	$(call orfs,gf_chan) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(chan)/6_final.odb: $(chan)/5_route.odb
+	$(call orfs,gf_chan) do-finish
+
+$(chan)/6_final.gds: $(chan)/6_final.odb
+	$(call orfs,gf_chan) do-gds
+
+grt-chan: $(chan)/5_1_grt.odb
+route-chan: $(chan)/5_route.odb
+final-chan: $(chan)/6_final.odb
+gds-chan: $(chan)/6_final.gds
+
+# partition views from the routed block with its extracted parasitics, one
+# corner a session
+$(views)/gf_chan_%.lib: $(chan)/6_final.odb scripts/write_views.tcl constraints/gf_chan_func.sdc
 	mkdir -p $(views)
-	$(call orfs,gf_chan) VIEW_ODB=$(CURDIR)/$(chan)/3_place.odb VIEW_DIR=$(CURDIR)/$(views) \
-	  VIEW_CORNER=$* views
+	$(call orfs,gf_chan) VIEW_ODB=$(CURDIR)/$(chan)/6_final.odb VIEW_SPEF=$(CURDIR)/$(chan)/6_final.spef \
+	  VIEW_DIR=$(CURDIR)/$(views) VIEW_CORNER=$* views
 
 $(views)/gf_chan.lef: $(views)/gf_chan_slow.lib
 
@@ -73,6 +95,27 @@ $(rx)/2_floorplan.odb: $(rx)/1_synth.odb constraints/gf_rx_func.sdc flow/gf_rx/f
 
 $(rx)/3_place.odb: $(rx)/2_floorplan.odb scripts/scan_stitch.tcl
 	$(call orfs,gf_rx) do-place
+
+$(rx)/4_cts.odb: $(rx)/3_place.odb flow/gf_rx/pre_clock.tcl flow/gf_rx/clock.tcl
+	$(call orfs,gf_rx) do-cts
+
+$(rx)/5_1_grt.odb: $(rx)/4_cts.odb
+	$(call orfs,gf_rx) do-5_1_grt
+
+$(rx)/5_route.odb: $(rx)/5_1_grt.odb
+	$(call orfs,gf_rx) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(rx)/6_final.odb: $(rx)/5_route.odb
+	$(call orfs,gf_rx) do-finish
+
+$(rx)/6_final.gds: $(rx)/6_final.odb $(chan)/6_final.gds
+	$(call orfs,gf_rx) do-gds
+
+cts-rx: $(rx)/4_cts.odb
+grt-rx: $(rx)/5_1_grt.odb
+route-rx: $(rx)/5_route.odb
+final-rx: $(rx)/6_final.odb
+gds-rx: $(rx)/6_final.gds
 
 place: place-chan place-rx
 

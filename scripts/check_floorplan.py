@@ -13,13 +13,16 @@ TARGETS = {
 UTILIZATION_TOLERANCE = 3.0
 ASPECT_TOLERANCE = 0.05
 PARTITION_CHANNEL = 12.0
-PIN_CHANNEL = 6.0
+PIN_CHANNEL = 8.0
 STANDING = {"R0", "MY", "MX", "R180"}
 
 results = []
+selected = []
 
 
 def check(name, passed, detail=""):
+    if selected and not any(word in name for word in selected):
+        return
     results.append(passed)
     print(f"{'PASS' if passed else 'FAIL'} {name}{': ' + detail if detail else ''}")
 
@@ -319,6 +322,7 @@ def check_chains(level, config, block):
 
 def main():
     level, config_path, synth_path, placed_path = sys.argv[1:5]
+    selected.extend(sys.argv[5:])
     config = settings(config_path)
     _, synth_block = load(synth_path)
     db, block = load(placed_path)
@@ -331,6 +335,8 @@ def main():
         check_rx_floorplan(db, block)
     check_chains(level, config, block)
 
+    if not results:
+        check(f"checks named {' or '.join(selected)}", False, "none found")
     failed = results.count(False)
     print(f"{len(results) - failed} passed, {failed} failed")
     sys.stdout.flush()

@@ -10,7 +10,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 # a placed block gets a clock tree of the flow's kind in this session alone,
 # since the views would otherwise carry the unbuffered clock nets' delay
 source $::env(SET_RC_TCL)
-if {![string match *4_cts* $::env(VIEW_ODB)]} {
+if {[string match *3_place* $::env(VIEW_ODB)]} {
   read_sdc $::env(GF_SDC_FILE)
   set_dont_use $::env(DONT_USE_CELLS)
   clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
@@ -29,7 +29,11 @@ read_sdc $::env(GF_SDC_FILE)
 # partition bounds the assertion of its lane resets itself
 set_false_path -from [get_ports scan_in*]
 set_false_path -from [get_ports rst_n] -to [get_clocks lane*_rclk]
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+  read_spef $::env(VIEW_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set name $::env(DESIGN_NAME)

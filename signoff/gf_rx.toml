@@ -74,36 +74,9 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and chained by location after global placement"
 
 [power]
-# one bump a rail every 40 um on the M9 straps, the rails staggered by 20 um
-# (written by scripts/bump_sources.py from the floorplan)
+# bumps of 16 um, 40 um apart on each rail, centred on the crossings of each
+# rail's M8 and M9 straps, each given as points 2 um apart on the M9 strap
+# under it (written by scripts/bump_sources.py from the floorplan)
 workload = "test=workload"
-sources.VDD = [
-  ["M9", 31.08, 36.08], ["M9", 31.08, 76.08], ["M9", 31.08, 116.08], ["M9", 31.08, 156.08], ["M9", 31.08, 196.08], ["M9", 31.08, 236.08],
-  ["M9", 71.08, 36.08], ["M9", 71.08, 76.08], ["M9", 71.08, 116.08], ["M9", 71.08, 156.08], ["M9", 71.08, 196.08], ["M9", 71.08, 236.08],
-  ["M9", 111.08, 36.08], ["M9", 111.08, 76.08], ["M9", 111.08, 116.08], ["M9", 111.08, 156.08], ["M9", 111.08, 196.08], ["M9", 111.08, 236.08],
-  ["M9", 151.08, 36.08], ["M9", 151.08, 76.08], ["M9", 151.08, 116.08], ["M9", 151.08, 156.08], ["M9", 151.08, 196.08], ["M9", 151.08, 236.08],
-  ["M9", 191.08, 36.08], ["M9", 191.08, 76.08], ["M9", 191.08, 116.08], ["M9", 191.08, 156.08], ["M9", 191.08, 196.08], ["M9", 191.08, 236.08],
-  ["M9", 231.08, 36.08], ["M9", 231.08, 76.08], ["M9", 231.08, 116.08], ["M9", 231.08, 156.08], ["M9", 231.08, 196.08], ["M9", 231.08, 236.08],
-  ["M9", 271.08, 36.08], ["M9", 271.08, 76.08], ["M9", 271.08, 116.08], ["M9", 271.08, 156.08], ["M9", 271.08, 196.08], ["M9", 271.08, 236.08],
-  ["M9", 311.08, 36.08], ["M9", 311.08, 76.08], ["M9", 311.08, 116.08], ["M9", 311.08, 156.08], ["M9", 311.08, 196.08], ["M9", 311.08, 236.08],
-  ["M9", 351.08, 36.08], ["M9", 351.08, 76.08], ["M9", 351.08, 116.08], ["M9", 351.08, 156.08], ["M9", 351.08, 196.08], ["M9", 351.08, 236.08],
-  ["M9", 391.08, 36.08], ["M9", 391.08, 76.08], ["M9", 391.08, 116.08], ["M9", 391.08, 156.08], ["M9", 391.08, 196.08], ["M9", 391.08, 236.08],
-  ["M9", 431.08, 36.08], ["M9", 431.08, 76.08], ["M9", 431.08, 116.08], ["M9", 431.08, 156.08], ["M9", 431.08, 196.08], ["M9", 431.08, 236.08],
-  ["M9", 471.08, 36.08], ["M9", 471.08, 76.08], ["M9", 471.08, 116.08], ["M9", 471.08, 156.08], ["M9", 471.08, 196.08], ["M9", 471.08, 236.08],
-  ["M9", 511.08, 36.08], ["M9", 511.08, 76.08], ["M9", 511.08, 116.08], ["M9", 511.08, 156.08], ["M9", 511.08, 196.08], ["M9", 511.08, 236.08],
-]
-sources.VSS = [
-  ["M9", 11.08, 16.08], ["M9", 11.08, 56.08], ["M9", 11.08, 96.08], ["M9", 11.08, 136.08], ["M9", 11.08, 176.08], ["M9", 11.08, 216.08],
-  ["M9", 51.08, 16.08], ["M9", 51.08, 56.08], ["M9", 51.08, 96.08], ["M9", 51.08, 136.08], ["M9", 51.08, 176.08], ["M9", 51.08, 216.08],
-  ["M9", 91.08, 16.08], ["M9", 91.08, 56.08], ["M9", 91.08, 96.08], ["M9", 91.08, 136.08], ["M9", 91.08, 176.08], ["M9", 91.08, 216.08],
-  ["M9", 131.08, 16.08], ["M9", 131.08, 56.08], ["M9", 131.08, 96.08], ["M9", 131.08, 136.08], ["M9", 131.08, 176.08], ["M9", 131.08, 216.08],
-  ["M9", 171.08, 16.08], ["M9", 171.08, 56.08], ["M9", 171.08, 96.08], ["M9", 171.08, 136.08], ["M9", 171.08, 176.08], ["M9", 171.08, 216.08],
-  ["M9", 211.08, 16.08], ["M9", 211.08, 56.08], ["M9", 211.08, 96.08], ["M9", 211.08, 136.08], ["M9", 211.08, 176.08], ["M9", 211.08, 216.08],
-  ["M9", 251.08, 16.08], ["M9", 251.08, 56.08], ["M9", 251.08, 96.08], ["M9", 251.08, 136.08], ["M9", 251.08, 176.08], ["M9", 251.08, 216.08],
-  ["M9", 291.08, 16.08], ["M9", 291.08, 56.08], ["M9", 291.08, 96.08], ["M9", 291.08, 136.08], ["M9", 291.08, 176.08], ["M9", 291.08, 216.08],
-  ["M9", 331.08, 16.08], ["M9", 331.08, 56.08], ["M9", 331.08, 96.08], ["M9", 331.08, 136.08], ["M9", 331.08, 176.08], ["M9", 331.08, 216.08],
-  ["M9", 371.08, 16.08], ["M9", 371.08, 56.08], ["M9", 371.08, 96.08], ["M9", 371.08, 136.08], ["M9", 371.08, 176.08], ["M9", 371.08, 216.08],
-  ["M9", 411.08, 16.08], ["M9", 411.08, 56.08], ["M9", 411.08, 96.08], ["M9", 411.08, 136.08], ["M9", 411.08, 176.08], ["M9", 411.08, 216.08],
-  ["M9", 451.08, 16.08], ["M9", 451.08, 56.08], ["M9", 451.08, 96.08], ["M9", 451.08, 136.08], ["M9", 451.08, 176.08], ["M9", 451.08, 216.08],
-  ["M9", 491.08, 16.08], ["M9", 491.08, 56.08], ["M9", 491.08, 96.08], ["M9", 491.08, 136.08], ["M9", 491.08, 176.08], ["M9", 491.08, 216.08],
-]
+sources.VDD = [["M9", 31.08, 28.08], ["M9", 31.08, 30.08], ["M9", 31.08, 32.08], ["M9", 31.08, 34.08], ["M9", 31.08, 36.08], ["M9", 31.08, 38.08], ["M9", 31.08, 40.08], ["M9", 31.08, 42.08], ["M9", 31.08, 44.08], ["M9", 31.08, 68.08], ["M9", 31.08, 70.08], ["M9", 31.08, 72.08], ["M9", 31.08, 74.08], ["M9", 31.08, 76.08], ["M9", 31.08, 78.08], ["M9", 31.08, 80.08], ["M9", 31.08, 82.08], ["M9", 31.08, 84.08], ["M9", 31.08, 108.08], ["M9", 31.08, 110.08], ["M9", 31.08, 112.08], ["M9", 31.08, 114.08], ["M9", 31.08, 116.08], ["M9", 31.08, 118.08], ["M9", 31.08, 120.08], ["M9", 31.08, 122.08], ["M9", 31.08, 124.08], ["M9", 31.08, 148.08], ["M9", 31.08, 150.08], ["M9", 31.08, 152.08], ["M9", 31.08, 154.08], ["M9", 31.08, 156.08], ["M9", 31.08, 158.08], ["M9", 31.08, 160.08], ["M9", 31.08, 162.08], ["M9", 31.08, 164.08], ["M9", 31.08, 188.08], ["M9", 31.08, 190.08], ["M9", 31.08, 192.08], ["M9", 31.08, 194.08], ["M9", 31.08, 196.08], ["M9", 31.08, 198.08], ["M9", 31.08, 200.08], ["M9", 31.08, 202.08], ["M9", 31.08, 204.08], ["M9", 31.08, 228.08], ["M9", 31.08, 230.08], ["M9", 31.08, 232.08], ["M9", 31.08, 234.08], ["M9", 31.08, 236.08], ["M9", 31.08, 238.08], ["M9", 31.08, 240.08], ["M9", 31.08, 242.08], ["M9", 31.08, 244.08], ["M9", 71.08, 28.08], ["M9", 71.08, 30.08], ["M9", 71.08, 32.08], ["M9", 71.08, 34.08], ["M9", 71.08, 36.08], ["M9", 71.08, 38.08], ["M9", 71.08, 40.08], ["M9", 71.08, 42.08], ["M9", 71.08, 44.08], ["M9", 71.08, 68.08], ["M9", 71.08, 70.08], ["M9", 71.08, 72.08], ["M9", 71.08, 74.08], ["M9", 71.08, 76.08], ["M9", 71.08, 78.08], ["M9", 71.08, 80.08], ["M9", 71.08, 82.08], ["M9", 71.08, 84.08], ["M9", 71.08, 108.08], ["M9", 71.08, 110.08], ["M9", 71.08, 112.08], ["M9", 71.08, 114.08], ["M9", 71.08, 116.08], ["M9", 71.08, 118.08], ["M9", 71.08, 120.08], ["M9", 71.08, 122.08], ["M9", 71.08, 124.08], ["M9", 71.08, 148.08], ["M9", 71.08, 150.08], ["M9", 71.08, 152.08], ["M9", 71.08, 154.08], ["M9", 71.08, 156.08], ["M9", 71.08, 158.08], ["M9", 71.08, 160.08], ["M9", 71.08, 162.08], ["M9", 71.08, 164.08], ["M9", 71.08, 188.08], ["M9", 71.08, 190.08], ["M9", 71.08, 192.08], ["M9", 71.08, 194.08], ["M9", 71.08, 196.08], ["M9", 71.08, 198.08], ["M9", 71.08, 200.08], ["M9", 71.08, 202.08], ["M9", 71.08, 204.08], ["M9", 71.08, 228.08], ["M9", 71.08, 230.08], ["M9", 71.08, 232.08], ["M9", 71.08, 234.08], ["M9", 71.08, 236.08], ["M9", 71.08, 238.08], ["M9", 71.08, 240.08], ["M9", 71.08, 242.08], ["M9", 71.08, 244.08], ["M9", 111.08, 28.08], ["M9", 111.08, 30.08], ["M9", 111.08, 32.08], ["M9", 111.08, 34.08], ["M9", 111.08, 36.08], ["M9", 111.08, 38.08], ["M9", 111.08, 40.08], ["M9", 111.08, 42.08], ["M9", 111.08, 44.08], ["M9", 111.08, 68.08], ["M9", 111.08, 70.08], ["M9", 111.08, 72.08], ["M9", 111.08, 74.08], ["M9", 111.08, 76.08], ["M9", 111.08, 78.08], ["M9", 111.08, 80.08], ["M9", 111.08, 82.08], ["M9", 111.08, 84.08], ["M9", 111.08, 108.08], ["M9", 111.08, 110.08], ["M9", 111.08, 112.08], ["M9", 111.08, 114.08], ["M9", 111.08, 116.08], ["M9", 111.08, 118.08], ["M9", 111.08, 120.08], ["M9", 111.08, 122.08], ["M9", 111.08, 124.08], ["M9", 111.08, 148.08], ["M9", 111.08, 150.08], ["M9", 111.08, 152.08], ["M9", 111.08, 154.08], ["M9", 111.08, 156.08], ["M9", 111.08, 158.08], ["M9", 111.08, 160.08], ["M9", 111.08, 162.08], ["M9", 111.08, 164.08], ["M9", 111.08, 188.08], ["M9", 111.08, 190.08], ["M9", 111.08, 192.08], ["M9", 111.08, 194.08], ["M9", 111.08, 196.08], ["M9", 111.08, 198.08], ["M9", 111.08, 200.08], ["M9", 111.08, 202.08], ["M9", 111.08, 204.08], ["M9", 111.08, 228.08], ["M9", 111.08, 230.08], ["M9", 111.08, 232.08], ["M9", 111.08, 234.08], ["M9", 111.08, 236.08], ["M9", 111.08, 238.08], ["M9", 111.08, 240.08], ["M9", 111.08, 242.08], ["M9", 111.08, 244.08], ["M9", 151.08, 28.08], ["M9", 151.08, 30.08], ["M9", 151.08, 32.08], ["M9", 151.08, 34.08], ["M9", 151.08, 36.08], ["M9", 151.08, 38.08], ["M9", 151.08, 40.08], ["M9", 151.08, 42.08], ["M9", 151.08, 44.08], ["M9", 151.08, 68.08], ["M9", 151.08, 70.08], ["M9", 151.08, 72.08], ["M9", 151.08, 74.08], ["M9", 151.08, 76.08], ["M9", 151.08, 78.08], ["M9", 151.08, 80.08], ["M9", 151.08, 82.08], ["M9", 151.08, 84.08], ["M9", 151.08, 108.08], ["M9", 151.08, 110.08], ["M9", 151.08, 112.08], ["M9", 151.08, 114.08], ["M9", 151.08, 116.08], ["M9", 151.08, 118.08], ["M9", 151.08, 120.08], ["M9", 151.08, 122.08], ["M9", 151.08, 124.08], ["M9", 151.08, 148.08], ["M9", 151.08, 150.08], ["M9", 151.08, 152.08], ["M9", 151.08, 154.08], ["M9", 151.08, 156.08], ["M9", 151.08, 158.08], ["M9", 151.08, 160.08], ["M9", 151.08, 162.08], ["M9", 151.08, 164.08], ["M9", 151.08, 188.08], ["M9", 151.08, 190.08], ["M9", 151.08, 192.08], ["M9", 151.08, 194.08], ["M9", 151.08, 196.08], ["M9", 151.08, 198.08], ["M9", 151.08, 200.08], ["M9", 151.08, 202.08], ["M9", 151.08, 204.08], ["M9", 151.08, 228.08], ["M9", 151.08, 230.08], ["M9", 151.08, 232.08], ["M9", 151.08, 234.08], ["M9", 151.08, 236.08], ["M9", 151.08, 238.08], ["M9", 151.08, 240.08], ["M9", 151.08, 242.08], ["M9", 151.08, 244.08], ["M9", 191.08, 28.08], ["M9", 191.08, 30.08], ["M9", 191.08, 32.08], ["M9", 191.08, 34.08], ["M9", 191.08, 36.08], ["M9", 191.08, 38.08], ["M9", 191.08, 40.08], ["M9", 191.08, 42.08], ["M9", 191.08, 44.08], ["M9", 191.08, 68.08], ["M9", 191.08, 70.08], ["M9", 191.08, 72.08], ["M9", 191.08, 74.08], ["M9", 191.08, 76.08], ["M9", 191.08, 78.08], ["M9", 191.08, 80.08], ["M9", 191.08, 82.08], ["M9", 191.08, 84.08], ["M9", 191.08, 108.08], ["M9", 191.08, 110.08], ["M9", 191.08, 112.08], ["M9", 191.08, 114.08], ["M9", 191.08, 116.08], ["M9", 191.08, 118.08], ["M9", 191.08, 120.08], ["M9", 191.08, 122.08], ["M9", 191.08, 124.08], ["M9", 191.08, 148.08], ["M9", 191.08, 150.08], ["M9", 191.08, 152.08], ["M9", 191.08, 154.08], ["M9", 191.08, 156.08], ["M9", 191.08, 158.08], ["M9", 191.08, 160.08], ["M9", 191.08, 162.08], ["M9", 191.08, 164.08], ["M9", 191.08, 188.08], ["M9", 191.08, 190.08], ["M9", 191.08, 192.08], ["M9", 191.08, 194.08], ["M9", 191.08, 196.08], ["M9", 191.08, 198.08], ["M9", 191.08, 200.08], ["M9", 191.08, 202.08], ["M9", 191.08, 204.08], ["M9", 191.08, 228.08], ["M9", 191.08, 230.08], ["M9", 191.08, 232.08], ["M9", 191.08, 234.08], ["M9", 191.08, 236.08], ["M9", 191.08, 238.08], ["M9", 191.08, 240.08], ["M9", 191.08, 242.08], ["M9", 191.08, 244.08], ["M9", 231.08, 28.08], ["M9", 231.08, 30.08], ["M9", 231.08, 32.08], ["M9", 231.08, 34.08], ["M9", 231.08, 36.08], ["M9", 231.08, 38.08], ["M9", 231.08, 40.08], ["M9", 231.08, 42.08], ["M9", 231.08, 44.08], ["M9", 231.08, 68.08], ["M9", 231.08, 70.08], ["M9", 231.08, 72.08], ["M9", 231.08, 74.08], ["M9", 231.08, 76.08], ["M9", 231.08, 78.08], ["M9", 231.08, 80.08], ["M9", 231.08, 82.08], ["M9", 231.08, 84.08], ["M9", 231.08, 108.08], ["M9", 231.08, 110.08], ["M9", 231.08, 112.08], ["M9", 231.08, 114.08], ["M9", 231.08, 116.08], ["M9", 231.08, 118.08], ["M9", 231.08, 120.08], ["M9", 231.08, 122.08], ["M9", 231.08, 124.08], ["M9", 231.08, 148.08], ["M9", 231.08, 150.08], ["M9", 231.08, 152.08], ["M9", 231.08, 154.08], ["M9", 231.08, 156.08], ["M9", 231.08, 158.08], ["M9", 231.08, 160.08], ["M9", 231.08, 162.08], ["M9", 231.08, 164.08], ["M9", 231.08, 188.08], ["M9", 231.08, 190.08], ["M9", 231.08, 192.08], ["M9", 231.08, 194.08], ["M9", 231.08, 196.08], ["M9", 231.08, 198.08], ["M9", 231.08, 200.08], ["M9", 231.08, 202.08], ["M9", 231.08, 204.08], ["M9", 231.08, 228.08], ["M9", 231.08, 230.08], ["M9", 231.08, 232.08], ["M9", 231.08, 234.08], ["M9", 231.08, 236.08], ["M9", 231.08, 238.08], ["M9", 231.08, 240.08], ["M9", 231.08, 242.08], ["M9", 231.08, 244.08], ["M9", 271.08, 28.08], ["M9", 271.08, 30.08], ["M9", 271.08, 32.08], ["M9", 271.08, 34.08], ["M9", 271.08, 36.08], ["M9", 271.08, 38.08], ["M9", 271.08, 40.08], ["M9", 271.08, 42.08], ["M9", 271.08, 44.08], ["M9", 271.08, 68.08], ["M9", 271.08, 70.08], ["M9", 271.08, 72.08], ["M9", 271.08, 74.08], ["M9", 271.08, 76.08], ["M9", 271.08, 78.08], ["M9", 271.08, 80.08], ["M9", 271.08, 82.08], ["M9", 271.08, 84.08], ["M9", 271.08, 108.08], ["M9", 271.08, 110.08], ["M9", 271.08, 112.08], ["M9", 271.08, 114.08], ["M9", 271.08, 116.08], ["M9", 271.08, 118.08], ["M9", 271.08, 120.08], ["M9", 271.08, 122.08], ["M9", 271.08, 124.08], ["M9", 271.08, 148.08], ["M9", 271.08, 150.08], ["M9", 271.08, 152.08], ["M9", 271.08, 154.08], ["M9", 271.08, 156.08], ["M9", 271.08, 158.08], ["M9", 271.08, 160.08], ["M9", 271.08, 162.08], ["M9", 271.08, 164.08], ["M9", 271.08, 188.08], ["M9", 271.08, 190.08], ["M9", 271.08, 192.08], ["M9", 271.08, 194.08], ["M9", 271.08, 196.08], ["M9", 271.08, 198.08], ["M9", 271.08, 200.08], ["M9", 271.08, 202.08], ["M9", 271.08, 204.08], ["M9", 271.08, 228.08], ["M9", 271.08, 230.08], ["M9", 271.08, 232.08], ["M9", 271.08, 234.08], ["M9", 271.08, 236.08], ["M9", 271.08, 238.08], ["M9", 271.08, 240.08], ["M9", 271.08, 242.08], ["M9", 271.08, 244.08], ["M9", 311.08, 28.08], ["M9", 311.08, 30.08], ["M9", 311.08, 32.08], ["M9", 311.08, 34.08], ["M9", 311.08, 36.08], ["M9", 311.08, 38.08], ["M9", 311.08, 40.08], ["M9", 311.08, 42.08], ["M9", 311.08, 44.08], ["M9", 311.08, 68.08], ["M9", 311.08, 70.08], ["M9", 311.08, 72.08], ["M9", 311.08, 74.08], ["M9", 311.08, 76.08], ["M9", 311.08, 78.08], ["M9", 311.08, 80.08], ["M9", 311.08, 82.08], ["M9", 311.08, 84.08], ["M9", 311.08, 108.08], ["M9", 311.08, 110.08], ["M9", 311.08, 112.08], ["M9", 311.08, 114.08], ["M9", 311.08, 116.08], ["M9", 311.08, 118.08], ["M9", 311.08, 120.08], ["M9", 311.08, 122.08], ["M9", 311.08, 124.08], ["M9", 311.08, 148.08], ["M9", 311.08, 150.08], ["M9", 311.08, 152.08], ["M9", 311.08, 154.08], ["M9", 311.08, 156.08], ["M9", 311.08, 158.08], ["M9", 311.08, 160.08], ["M9", 311.08, 162.08], ["M9", 311.08, 164.08], ["M9", 311.08, 188.08], ["M9", 311.08, 190.08], ["M9", 311.08, 192.08], ["M9", 311.08, 194.08], ["M9", 311.08, 196.08], ["M9", 311.08, 198.08], ["M9", 311.08, 200.08], ["M9", 311.08, 202.08], ["M9", 311.08, 204.08], ["M9", 311.08, 228.08], ["M9", 311.08, 230.08], ["M9", 311.08, 232.08], ["M9", 311.08, 234.08], ["M9", 311.08, 236.08], ["M9", 311.08, 238.08], ["M9", 311.08, 240.08], ["M9", 311.08, 242.08], ["M9", 311.08, 244.08], ["M9", 351.08, 28.08], ["M9", 351.08, 30.08], ["M9", 351.08, 32.08], ["M9", 351.08, 34.08], ["M9", 351.08, 36.08], ["M9", 351.08, 38.08], ["M9", 351.08, 40.08], ["M9", 351.08, 42.08], ["M9", 351.08, 44.08], ["M9", 351.08, 68.08], ["M9", 351.08, 70.08], ["M9", 351.08, 72.08], ["M9", 351.08, 74.08], ["M9", 351.08, 76.08], ["M9", 351.08, 78.08], ["M9", 351.08, 80.08], ["M9", 351.08, 82.08], ["M9", 351.08, 84.08], ["M9", 351.08, 108.08], ["M9", 351.08, 110.08], ["M9", 351.08, 112.08], ["M9", 351.08, 114.08], ["M9", 351.08, 116.08], ["M9", 351.08, 118.08], ["M9", 351.08, 120.08], ["M9", 351.08, 122.08], ["M9", 351.08, 124.08], ["M9", 351.08, 148.08], ["M9", 351.08, 150.08], ["M9", 351.08, 152.08], ["M9", 351.08, 154.08], ["M9", 351.08, 156.08], ["M9", 351.08, 158.08], ["M9", 351.08, 160.08], ["M9", 351.08, 162.08], ["M9", 351.08, 164.08], ["M9", 351.08, 188.08], ["M9", 351.08, 190.08], ["M9", 351.08, 192.08], ["M9", 351.08, 194.08], ["M9", 351.08, 196.08], ["M9", 351.08, 198.08], ["M9", 351.08, 200.08], ["M9", 351.08, 202.08], ["M9", 351.08, 204.08], ["M9", 351.08, 228.08], ["M9", 351.08, 230.08], ["M9", 351.08, 232.08], ["M9", 351.08, 234.08], ["M9", 351.08, 236.08], ["M9", 351.08, 238.08], ["M9", 351.08, 240.08], ["M9", 351.08, 242.08], ["M9", 351.08, 244.08], ["M9", 391.08, 28.08], ["M9", 391.08, 30.08], ["M9", 391.08, 32.08], ["M9", 391.08, 34.08], ["M9", 391.08, 36.08], ["M9", 391.08, 38.08], ["M9", 391.08, 40.08], ["M9", 391.08, 42.08], ["M9", 391.08, 44.08], ["M9", 391.08, 68.08], ["M9", 391.08, 70.08], ["M9", 391.08, 72.08], ["M9", 391.08, 74.08], ["M9", 391.08, 76.08], ["M9", 391.08, 78.08], ["M9", 391.08, 80.08], ["M9", 391.08, 82.08], ["M9", 391.08, 84.08], ["M9", 391.08, 108.08], ["M9", 391.08, 110.08], ["M9", 391.08, 112.08], ["M9", 391.08, 114.08], ["M9", 391.08, 116.08], ["M9", 391.08, 118.08], ["M9", 391.08, 120.08], ["M9", 391.08, 122.08], ["M9", 391.08, 124.08], ["M9", 391.08, 148.08], ["M9", 391.08, 150.08], ["M9", 391.08, 152.08], ["M9", 391.08, 154.08], ["M9", 391.08, 156.08], ["M9", 391.08, 158.08], ["M9", 391.08, 160.08], ["M9", 391.08, 162.08], ["M9", 391.08, 164.08], ["M9", 391.08, 188.08], ["M9", 391.08, 190.08], ["M9", 391.08, 192.08], ["M9", 391.08, 194.08], ["M9", 391.08, 196.08], ["M9", 391.08, 198.08], ["M9", 391.08, 200.08], ["M9", 391.08, 202.08], ["M9", 391.08, 204.08], ["M9", 391.08, 228.08], ["M9", 391.08, 230.08], ["M9", 391.08, 232.08], ["M9", 391.08, 234.08], ["M9", 391.08, 236.08], ["M9", 391.08, 238.08], ["M9", 391.08, 240.08], ["M9", 391.08, 242.08], ["M9", 391.08, 244.08], ["M9", 431.08, 28.08], ["M9", 431.08, 30.08], ["M9", 431.08, 32.08], ["M9", 431.08, 34.08], ["M9", 431.08, 36.08], ["M9", 431.08, 38.08], ["M9", 431.08, 40.08], ["M9", 431.08, 42.08], ["M9", 431.08, 44.08], ["M9", 431.08, 68.08], ["M9", 431.08, 70.08], ["M9", 431.08, 72.08], ["M9", 431.08, 74.08], ["M9", 431.08, 76.08], ["M9", 431.08, 78.08], ["M9", 431.08, 80.08], ["M9", 431.08, 82.08], ["M9", 431.08, 84.08], ["M9", 431.08, 108.08], ["M9", 431.08, 110.08], ["M9", 431.08, 112.08], ["M9", 431.08, 114.08], ["M9", 431.08, 116.08], ["M9", 431.08, 118.08], ["M9", 431.08, 120.08], ["M9", 431.08, 122.08], ["M9", 431.08, 124.08], ["M9", 431.08, 148.08], ["M9", 431.08, 150.08], ["M9", 431.08, 152.08], ["M9", 431.08, 154.08], ["M9", 431.08, 156.08], ["M9", 431.08, 158.08], ["M9", 431.08, 160.08], ["M9", 431.08, 162.08], ["M9", 431.08, 164.08], ["M9", 431.08, 188.08], ["M9", 431.08, 190.08], ["M9", 431.08, 192.08], ["M9", 431.08, 194.08], ["M9", 431.08, 196.08], ["M9", 431.08, 198.08], ["M9", 431.08, 200.08], ["M9", 431.08, 202.08], ["M9", 431.08, 204.08], ["M9", 431.08, 228.08], ["M9", 431.08, 230.08], ["M9", 431.08, 232.08], ["M9", 431.08, 234.08], ["M9", 431.08, 236.08], ["M9", 431.08, 238.08], ["M9", 431.08, 240.08], ["M9", 431.08, 242.08], ["M9", 431.08, 244.08], ["M9", 471.08, 28.08], ["M9", 471.08, 30.08], ["M9", 471.08, 32.08], ["M9", 471.08, 34.08], ["M9", 471.08, 36.08], ["M9", 471.08, 38.08], ["M9", 471.08, 40.08], ["M9", 471.08, 42.08], ["M9", 471.08, 44.08], ["M9", 471.08, 68.08], ["M9", 471.08, 70.08], ["M9", 471.08, 72.08], ["M9", 471.08, 74.08], ["M9", 471.08, 76.08], ["M9", 471.08, 78.08], ["M9", 471.08, 80.08], ["M9", 471.08, 82.08], ["M9", 471.08, 84.08], ["M9", 471.08, 108.08], ["M9", 471.08, 110.08], ["M9", 471.08, 112.08], ["M9", 471.08, 114.08], ["M9", 471.08, 116.08], ["M9", 471.08, 118.08], ["M9", 471.08, 120.08], ["M9", 471.08, 122.08], ["M9", 471.08, 124.08], ["M9", 471.08, 148.08], ["M9", 471.08, 150.08], ["M9", 471.08, 152.08], ["M9", 471.08, 154.08], ["M9", 471.08, 156.08], ["M9", 471.08, 158.08], ["M9", 471.08, 160.08], ["M9", 471.08, 162.08], ["M9", 471.08, 164.08], ["M9", 471.08, 188.08], ["M9", 471.08, 190.08], ["M9", 471.08, 192.08], ["M9", 471.08, 194.08], ["M9", 471.08, 196.08], ["M9", 471.08, 198.08], ["M9", 471.08, 200.08], ["M9", 471.08, 202.08], ["M9", 471.08, 204.08], ["M9", 471.08, 228.08], ["M9", 471.08, 230.08], ["M9", 471.08, 232.08], ["M9", 471.08, 234.08], ["M9", 471.08, 236.08], ["M9", 471.08, 238.08], ["M9", 471.08, 240.08], ["M9", 471.08, 242.08], ["M9", 471.08, 244.08], ["M9", 511.08, 28.08], ["M9", 511.08, 30.08], ["M9", 511.08, 32.08], ["M9", 511.08, 34.08], ["M9", 511.08, 36.08], ["M9", 511.08, 38.08], ["M9", 511.08, 40.08], ["M9", 511.08, 42.08], ["M9", 511.08, 44.08], ["M9", 511.08, 68.08], ["M9", 511.08, 70.08], ["M9", 511.08, 72.08], ["M9", 511.08, 74.08], ["M9", 511.08, 76.08], ["M9", 511.08, 78.08], ["M9", 511.08, 80.08], ["M9", 511.08, 82.08], ["M9", 511.08, 84.08], ["M9", 511.08, 108.08], ["M9", 511.08, 110.08], ["M9", 511.08, 112.08], ["M9", 511.08, 114.08], ["M9", 511.08, 116.08], ["M9", 511.08, 118.08], ["M9", 511.08, 120.08], ["M9", 511.08, 122.08], ["M9", 511.08, 124.08], ["M9", 511.08, 148.08], ["M9", 511.08, 150.08], ["M9", 511.08, 152.08], ["M9", 511.08, 154.08], ["M9", 511.08, 156.08], ["M9", 511.08, 158.08], ["M9", 511.08, 160.08], ["M9", 511.08, 162.08], ["M9", 511.08, 164.08], ["M9", 511.08, 188.08], ["M9", 511.08, 190.08], ["M9", 511.08, 192.08], ["M9", 511.08, 194.08], ["M9", 511.08, 196.08], ["M9", 511.08, 198.08], ["M9", 511.08, 200.08], ["M9", 511.08, 202.08], ["M9", 511.08, 204.08], ["M9", 511.08, 228.08], ["M9", 511.08, 230.08], ["M9", 511.08, 232.08], ["M9", 511.08, 234.08], ["M9", 511.08, 236.08], ["M9", 511.08, 238.08], ["M9", 511.08, 240.08], ["M9", 511.08, 242.08], ["M9", 511.08, 244.08]]
+sources.VSS = [["M9", 11.08, 18.08], ["M9", 11.08, 20.08], ["M9", 11.08, 22.08], ["M9", 11.08, 24.08], ["M9", 11.08, 26.08], ["M9", 11.08, 28.08], ["M9", 11.08, 30.08], ["M9", 11.08, 32.08], ["M9", 11.08, 34.08], ["M9", 11.08, 58.08], ["M9", 11.08, 60.08], ["M9", 11.08, 62.08], ["M9", 11.08, 64.08], ["M9", 11.08, 66.08], ["M9", 11.08, 68.08], ["M9", 11.08, 70.08], ["M9", 11.08, 72.08], ["M9", 11.08, 74.08], ["M9", 11.08, 98.08], ["M9", 11.08, 100.08], ["M9", 11.08, 102.08], ["M9", 11.08, 104.08], ["M9", 11.08, 106.08], ["M9", 11.08, 108.08], ["M9", 11.08, 110.08], ["M9", 11.08, 112.08], ["M9", 11.08, 114.08], ["M9", 11.08, 138.08], ["M9", 11.08, 140.08], ["M9", 11.08, 142.08], ["M9", 11.08, 144.08], ["M9", 11.08, 146.08], ["M9", 11.08, 148.08], ["M9", 11.08, 150.08], ["M9", 11.08, 152.08], ["M9", 11.08, 154.08], ["M9", 11.08, 178.08], ["M9", 11.08, 180.08], ["M9", 11.08, 182.08], ["M9", 11.08, 184.08], ["M9", 11.08, 186.08], ["M9", 11.08, 188.08], ["M9", 11.08, 190.08], ["M9", 11.08, 192.08], ["M9", 11.08, 194.08], ["M9", 11.08, 218.08], ["M9", 11.08, 220.08], ["M9", 11.08, 222.08], ["M9", 11.08, 224.08], ["M9", 11.08, 226.08], ["M9", 11.08, 228.08], ["M9", 11.08, 230.08], ["M9", 11.08, 232.08], ["M9", 11.08, 234.08], ["M9", 51.08, 18.08], ["M9", 51.08, 20.08], ["M9", 51.08, 22.08], ["M9", 51.08, 24.08], ["M9", 51.08, 26.08], ["M9", 51.08, 28.08], ["M9", 51.08, 30.08], ["M9", 51.08, 32.08], ["M9", 51.08, 34.08], ["M9", 51.08, 58.08], ["M9", 51.08, 60.08], ["M9", 51.08, 62.08], ["M9", 51.08, 64.08], ["M9", 51.08, 66.08], ["M9", 51.08, 68.08], ["M9", 51.08, 70.08], ["M9", 51.08, 72.08], ["M9", 51.08, 74.08], ["M9", 51.08, 98.08], ["M9", 51.08, 100.08], ["M9", 51.08, 102.08], ["M9", 51.08, 104.08], ["M9", 51.08, 106.08], ["M9", 51.08, 108.08], ["M9", 51.08, 110.08], ["M9", 51.08, 112.08], ["M9", 51.08, 114.08], ["M9", 51.08, 138.08], ["M9", 51.08, 140.08], ["M9", 51.08, 142.08], ["M9", 51.08, 144.08], ["M9", 51.08, 146.08], ["M9", 51.08, 148.08], ["M9", 51.08, 150.08], ["M9", 51.08, 152.08], ["M9", 51.08, 154.08], ["M9", 51.08, 178.08], ["M9", 51.08, 180.08], ["M9", 51.08, 182.08], ["M9", 51.08, 184.08], ["M9", 51.08, 186.08], ["M9", 51.08, 188.08], ["M9", 51.08, 190.08], ["M9", 51.08, 192.08], ["M9", 51.08, 194.08], ["M9", 51.08, 218.08], ["M9", 51.08, 220.08], ["M9", 51.08, 222.08], ["M9", 51.08, 224.08], ["M9", 51.08, 226.08], ["M9", 51.08, 228.08], ["M9", 51.08, 230.08], ["M9", 51.08, 232.08], ["M9", 51.08, 234.08], ["M9", 91.08, 18.08], ["M9", 91.08, 20.08], ["M9", 91.08, 22.08], ["M9", 91.08, 24.08], ["M9", 91.08, 26.08], ["M9", 91.08, 28.08], ["M9", 91.08, 30.08], ["M9", 91.08, 32.08], ["M9", 91.08, 34.08], ["M9", 91.08, 58.08], ["M9", 91.08, 60.08], ["M9", 91.08, 62.08], ["M9", 91.08, 64.08], ["M9", 91.08, 66.08], ["M9", 91.08, 68.08], ["M9", 91.08, 70.08], ["M9", 91.08, 72.08], ["M9", 91.08, 74.08], ["M9", 91.08, 98.08], ["M9", 91.08, 100.08], ["M9", 91.08, 102.08], ["M9", 91.08, 104.08], ["M9", 91.08, 106.08], ["M9", 91.08, 108.08], ["M9", 91.08, 110.08], ["M9", 91.08, 112.08], ["M9", 91.08, 114.08], ["M9", 91.08, 138.08], ["M9", 91.08, 140.08], ["M9", 91.08, 142.08], ["M9", 91.08, 144.08], ["M9", 91.08, 146.08], ["M9", 91.08, 148.08], ["M9", 91.08, 150.08], ["M9", 91.08, 152.08], ["M9", 91.08, 154.08], ["M9", 91.08, 178.08], ["M9", 91.08, 180.08], ["M9", 91.08, 182.08], ["M9", 91.08, 184.08], ["M9", 91.08, 186.08], ["M9", 91.08, 188.08], ["M9", 91.08, 190.08], ["M9", 91.08, 192.08], ["M9", 91.08, 194.08], ["M9", 91.08, 218.08], ["M9", 91.08, 220.08], ["M9", 91.08, 222.08], ["M9", 91.08, 224.08], ["M9", 91.08, 226.08], ["M9", 91.08, 228.08], ["M9", 91.08, 230.08], ["M9", 91.08, 232.08], ["M9", 91.08, 234.08], ["M9", 131.08, 18.08], ["M9", 131.08, 20.08], ["M9", 131.08, 22.08], ["M9", 131.08, 24.08], ["M9", 131.08, 26.08], ["M9", 131.08, 28.08], ["M9", 131.08, 30.08], ["M9", 131.08, 32.08], ["M9", 131.08, 34.08], ["M9", 131.08, 58.08], ["M9", 131.08, 60.08], ["M9", 131.08, 62.08], ["M9", 131.08, 64.08], ["M9", 131.08, 66.08], ["M9", 131.08, 68.08], ["M9", 131.08, 70.08], ["M9", 131.08, 72.08], ["M9", 131.08, 74.08], ["M9", 131.08, 98.08], ["M9", 131.08, 100.08], ["M9", 131.08, 102.08], ["M9", 131.08, 104.08], ["M9", 131.08, 106.08], ["M9", 131.08, 108.08], ["M9", 131.08, 110.08], ["M9", 131.08, 112.08], ["M9", 131.08, 114.08], ["M9", 131.08, 138.08], ["M9", 131.08, 140.08], ["M9", 131.08, 142.08], ["M9", 131.08, 144.08], ["M9", 131.08, 146.08], ["M9", 131.08, 148.08], ["M9", 131.08, 150.08], ["M9", 131.08, 152.08], ["M9", 131.08, 154.08], ["M9", 131.08, 178.08], ["M9", 131.08, 180.08], ["M9", 131.08, 182.08], ["M9", 131.08, 184.08], ["M9", 131.08, 186.08], ["M9", 131.08, 188.08], ["M9", 131.08, 190.08], ["M9", 131.08, 192.08], ["M9", 131.08, 194.08], ["M9", 131.08, 218.08], ["M9", 131.08, 220.08], ["M9", 131.08, 222.08], ["M9", 131.08, 224.08], ["M9", 131.08, 226.08], ["M9", 131.08, 228.08], ["M9", 131.08, 230.08], ["M9", 131.08, 232.08], ["M9", 131.08, 234.08], ["M9", 171.08, 18.08], ["M9", 171.08, 20.08], ["M9", 171.08, 22.08], ["M9", 171.08, 24.08], ["M9", 171.08, 26.08], ["M9", 171.08, 28.08], ["M9", 171.08, 30.08], ["M9", 171.08, 32.08], ["M9", 171.08, 34.08], ["M9", 171.08, 58.08], ["M9", 171.08, 60.08], ["M9", 171.08, 62.08], ["M9", 171.08, 64.08], ["M9", 171.08, 66.08], ["M9", 171.08, 68.08], ["M9", 171.08, 70.08], ["M9", 171.08, 72.08], ["M9", 171.08, 74.08], ["M9", 171.08, 98.08], ["M9", 171.08, 100.08], ["M9", 171.08, 102.08], ["M9", 171.08, 104.08], ["M9", 171.08, 106.08], ["M9", 171.08, 108.08], ["M9", 171.08, 110.08], ["M9", 171.08, 112.08], ["M9", 171.08, 114.08], ["M9", 171.08, 138.08], ["M9", 171.08, 140.08], ["M9", 171.08, 142.08], ["M9", 171.08, 144.08], ["M9", 171.08, 146.08], ["M9", 171.08, 148.08], ["M9", 171.08, 150.08], ["M9", 171.08, 152.08], ["M9", 171.08, 154.08], ["M9", 171.08, 178.08], ["M9", 171.08, 180.08], ["M9", 171.08, 182.08], ["M9", 171.08, 184.08], ["M9", 171.08, 186.08], ["M9", 171.08, 188.08], ["M9", 171.08, 190.08], ["M9", 171.08, 192.08], ["M9", 171.08, 194.08], ["M9", 171.08, 218.08], ["M9", 171.08, 220.08], ["M9", 171.08, 222.08], ["M9", 171.08, 224.08], ["M9", 171.08, 226.08], ["M9", 171.08, 228.08], ["M9", 171.08, 230.08], ["M9", 171.08, 232.08], ["M9", 171.08, 234.08], ["M9", 211.08, 18.08], ["M9", 211.08, 20.08], ["M9", 211.08, 22.08], ["M9", 211.08, 24.08], ["M9", 211.08, 26.08], ["M9", 211.08, 28.08], ["M9", 211.08, 30.08], ["M9", 211.08, 32.08], ["M9", 211.08, 34.08], ["M9", 211.08, 58.08], ["M9", 211.08, 60.08], ["M9", 211.08, 62.08], ["M9", 211.08, 64.08], ["M9", 211.08, 66.08], ["M9", 211.08, 68.08], ["M9", 211.08, 70.08], ["M9", 211.08, 72.08], ["M9", 211.08, 74.08], ["M9", 211.08, 98.08], ["M9", 211.08, 100.08], ["M9", 211.08, 102.08], ["M9", 211.08, 104.08], ["M9", 211.08, 106.08], ["M9", 211.08, 108.08], ["M9", 211.08, 110.08], ["M9", 211.08, 112.08], ["M9", 211.08, 114.08], ["M9", 211.08, 138.08], ["M9", 211.08, 140.08], ["M9", 211.08, 142.08], ["M9", 211.08, 144.08], ["M9", 211.08, 146.08], ["M9", 211.08, 148.08], ["M9", 211.08, 150.08], ["M9", 211.08, 152.08], ["M9", 211.08, 154.08], ["M9", 211.08, 178.08], ["M9", 211.08, 180.08], ["M9", 211.08, 182.08], ["M9", 211.08, 184.08], ["M9", 211.08, 186.08], ["M9", 211.08, 188.08], ["M9", 211.08, 190.08], ["M9", 211.08, 192.08], ["M9", 211.08, 194.08], ["M9", 211.08, 218.08], ["M9", 211.08, 220.08], ["M9", 211.08, 222.08], ["M9", 211.08, 224.08], ["M9", 211.08, 226.08], ["M9", 211.08, 228.08], ["M9", 211.08, 230.08], ["M9", 211.08, 232.08], ["M9", 211.08, 234.08], ["M9", 251.08, 18.08], ["M9", 251.08, 20.08], ["M9", 251.08, 22.08], ["M9", 251.08, 24.08], ["M9", 251.08, 26.08], ["M9", 251.08, 28.08], ["M9", 251.08, 30.08], ["M9", 251.08, 32.08], ["M9", 251.08, 34.08], ["M9", 251.08, 58.08], ["M9", 251.08, 60.08], ["M9", 251.08, 62.08], ["M9", 251.08, 64.08], ["M9", 251.08, 66.08], ["M9", 251.08, 68.08], ["M9", 251.08, 70.08], ["M9", 251.08, 72.08], ["M9", 251.08, 74.08], ["M9", 251.08, 98.08], ["M9", 251.08, 100.08], ["M9", 251.08, 102.08], ["M9", 251.08, 104.08], ["M9", 251.08, 106.08], ["M9", 251.08, 108.08], ["M9", 251.08, 110.08], ["M9", 251.08, 112.08], ["M9", 251.08, 114.08], ["M9", 251.08, 138.08], ["M9", 251.08, 140.08], ["M9", 251.08, 142.08], ["M9", 251.08, 144.08], ["M9", 251.08, 146.08], ["M9", 251.08, 148.08], ["M9", 251.08, 150.08], ["M9", 251.08, 152.08], ["M9", 251.08, 154.08], ["M9", 251.08, 178.08], ["M9", 251.08, 180.08], ["M9", 251.08, 182.08], ["M9", 251.08, 184.08], ["M9", 251.08, 186.08], ["M9", 251.08, 188.08], ["M9", 251.08, 190.08], ["M9", 251.08, 192.08], ["M9", 251.08, 194.08], ["M9", 251.08, 218.08], ["M9", 251.08, 220.08], ["M9", 251.08, 222.08], ["M9", 251.08, 224.08], ["M9", 251.08, 226.08], ["M9", 251.08, 228.08], ["M9", 251.08, 230.08], ["M9", 251.08, 232.08], ["M9", 251.08, 234.08], ["M9", 291.08, 18.08], ["M9", 291.08, 20.08], ["M9", 291.08, 22.08], ["M9", 291.08, 24.08], ["M9", 291.08, 26.08], ["M9", 291.08, 28.08], ["M9", 291.08, 30.08], ["M9", 291.08, 32.08], ["M9", 291.08, 34.08], ["M9", 291.08, 58.08], ["M9", 291.08, 60.08], ["M9", 291.08, 62.08], ["M9", 291.08, 64.08], ["M9", 291.08, 66.08], ["M9", 291.08, 68.08], ["M9", 291.08, 70.08], ["M9", 291.08, 72.08], ["M9", 291.08, 74.08], ["M9", 291.08, 98.08], ["M9", 291.08, 100.08], ["M9", 291.08, 102.08], ["M9", 291.08, 104.08], ["M9", 291.08, 106.08], ["M9", 291.08, 108.08], ["M9", 291.08, 110.08], ["M9", 291.08, 112.08], ["M9", 291.08, 114.08], ["M9", 291.08, 138.08], ["M9", 291.08, 140.08], ["M9", 291.08, 142.08], ["M9", 291.08, 144.08], ["M9", 291.08, 146.08], ["M9", 291.08, 148.08], ["M9", 291.08, 150.08], ["M9", 291.08, 152.08], ["M9", 291.08, 154.08], ["M9", 291.08, 178.08], ["M9", 291.08, 180.08], ["M9", 291.08, 182.08], ["M9", 291.08, 184.08], ["M9", 291.08, 186.08], ["M9", 291.08, 188.08], ["M9", 291.08, 190.08], ["M9", 291.08, 192.08], ["M9", 291.08, 194.08], ["M9", 291.08, 218.08], ["M9", 291.08, 220.08], ["M9", 291.08, 222.08], ["M9", 291.08, 224.08], ["M9", 291.08, 226.08], ["M9", 291.08, 228.08], ["M9", 291.08, 230.08], ["M9", 291.08, 232.08], ["M9", 291.08, 234.08], ["M9", 331.08, 18.08], ["M9", 331.08, 20.08], ["M9", 331.08, 22.08], ["M9", 331.08, 24.08], ["M9", 331.08, 26.08], ["M9", 331.08, 28.08], ["M9", 331.08, 30.08], ["M9", 331.08, 32.08], ["M9", 331.08, 34.08], ["M9", 331.08, 58.08], ["M9", 331.08, 60.08], ["M9", 331.08, 62.08], ["M9", 331.08, 64.08], ["M9", 331.08, 66.08], ["M9", 331.08, 68.08], ["M9", 331.08, 70.08], ["M9", 331.08, 72.08], ["M9", 331.08, 74.08], ["M9", 331.08, 98.08], ["M9", 331.08, 100.08], ["M9", 331.08, 102.08], ["M9", 331.08, 104.08], ["M9", 331.08, 106.08], ["M9", 331.08, 108.08], ["M9", 331.08, 110.08], ["M9", 331.08, 112.08], ["M9", 331.08, 114.08], ["M9", 331.08, 138.08], ["M9", 331.08, 140.08], ["M9", 331.08, 142.08], ["M9", 331.08, 144.08], ["M9", 331.08, 146.08], ["M9", 331.08, 148.08], ["M9", 331.08, 150.08], ["M9", 331.08, 152.08], ["M9", 331.08, 154.08], ["M9", 331.08, 178.08], ["M9", 331.08, 180.08], ["M9", 331.08, 182.08], ["M9", 331.08, 184.08], ["M9", 331.08, 186.08], ["M9", 331.08, 188.08], ["M9", 331.08, 190.08], ["M9", 331.08, 192.08], ["M9", 331.08, 194.08], ["M9", 331.08, 218.08], ["M9", 331.08, 220.08], ["M9", 331.08, 222.08], ["M9", 331.08, 224.08], ["M9", 331.08, 226.08], ["M9", 331.08, 228.08], ["M9", 331.08, 230.08], ["M9", 331.08, 232.08], ["M9", 331.08, 234.08], ["M9", 371.08, 18.08], ["M9", 371.08, 20.08], ["M9", 371.08, 22.08], ["M9", 371.08, 24.08], ["M9", 371.08, 26.08], ["M9", 371.08, 28.08], ["M9", 371.08, 30.08], ["M9", 371.08, 32.08], ["M9", 371.08, 34.08], ["M9", 371.08, 58.08], ["M9", 371.08, 60.08], ["M9", 371.08, 62.08], ["M9", 371.08, 64.08], ["M9", 371.08, 66.08], ["M9", 371.08, 68.08], ["M9", 371.08, 70.08], ["M9", 371.08, 72.08], ["M9", 371.08, 74.08], ["M9", 371.08, 98.08], ["M9", 371.08, 100.08], ["M9", 371.08, 102.08], ["M9", 371.08, 104.08], ["M9", 371.08, 106.08], ["M9", 371.08, 108.08], ["M9", 371.08, 110.08], ["M9", 371.08, 112.08], ["M9", 371.08, 114.08], ["M9", 371.08, 138.08], ["M9", 371.08, 140.08], ["M9", 371.08, 142.08], ["M9", 371.08, 144.08], ["M9", 371.08, 146.08], ["M9", 371.08, 148.08], ["M9", 371.08, 150.08], ["M9", 371.08, 152.08], ["M9", 371.08, 154.08], ["M9", 371.08, 178.08], ["M9", 371.08, 180.08], ["M9", 371.08, 182.08], ["M9", 371.08, 184.08], ["M9", 371.08, 186.08], ["M9", 371.08, 188.08], ["M9", 371.08, 190.08], ["M9", 371.08, 192.08], ["M9", 371.08, 194.08], ["M9", 371.08, 218.08], ["M9", 371.08, 220.08], ["M9", 371.08, 222.08], ["M9", 371.08, 224.08], ["M9", 371.08, 226.08], ["M9", 371.08, 228.08], ["M9", 371.08, 230.08], ["M9", 371.08, 232.08], ["M9", 371.08, 234.08], ["M9", 411.08, 18.08], ["M9", 411.08, 20.08], ["M9", 411.08, 22.08], ["M9", 411.08, 24.08], ["M9", 411.08, 26.08], ["M9", 411.08, 28.08], ["M9", 411.08, 30.08], ["M9", 411.08, 32.08], ["M9", 411.08, 34.08], ["M9", 411.08, 58.08], ["M9", 411.08, 60.08], ["M9", 411.08, 62.08], ["M9", 411.08, 64.08], ["M9", 411.08, 66.08], ["M9", 411.08, 68.08], ["M9", 411.08, 70.08], ["M9", 411.08, 72.08], ["M9", 411.08, 74.08], ["M9", 411.08, 98.08], ["M9", 411.08, 100.08], ["M9", 411.08, 102.08], ["M9", 411.08, 104.08], ["M9", 411.08, 106.08], ["M9", 411.08, 108.08], ["M9", 411.08, 110.08], ["M9", 411.08, 112.08], ["M9", 411.08, 114.08], ["M9", 411.08, 138.08], ["M9", 411.08, 140.08], ["M9", 411.08, 142.08], ["M9", 411.08, 144.08], ["M9", 411.08, 146.08], ["M9", 411.08, 148.08], ["M9", 411.08, 150.08], ["M9", 411.08, 152.08], ["M9", 411.08, 154.08], ["M9", 411.08, 178.08], ["M9", 411.08, 180.08], ["M9", 411.08, 182.08], ["M9", 411.08, 184.08], ["M9", 411.08, 186.08], ["M9", 411.08, 188.08], ["M9", 411.08, 190.08], ["M9", 411.08, 192.08], ["M9", 411.08, 194.08], ["M9", 411.08, 218.08], ["M9", 411.08, 220.08], ["M9", 411.08, 222.08], ["M9", 411.08, 224.08], ["M9", 411.08, 226.08], ["M9", 411.08, 228.08], ["M9", 411.08, 230.08], ["M9", 411.08, 232.08], ["M9", 411.08, 234.08], ["M9", 451.08, 18.08], ["M9", 451.08, 20.08], ["M9", 451.08, 22.08], ["M9", 451.08, 24.08], ["M9", 451.08, 26.08], ["M9", 451.08, 28.08], ["M9", 451.08, 30.08], ["M9", 451.08, 32.08], ["M9", 451.08, 34.08], ["M9", 451.08, 58.08], ["M9", 451.08, 60.08], ["M9", 451.08, 62.08], ["M9", 451.08, 64.08], ["M9", 451.08, 66.08], ["M9", 451.08, 68.08], ["M9", 451.08, 70.08], ["M9", 451.08, 72.08], ["M9", 451.08, 74.08], ["M9", 451.08, 98.08], ["M9", 451.08, 100.08], ["M9", 451.08, 102.08], ["M9", 451.08, 104.08], ["M9", 451.08, 106.08], ["M9", 451.08, 108.08], ["M9", 451.08, 110.08], ["M9", 451.08, 112.08], ["M9", 451.08, 114.08], ["M9", 451.08, 138.08], ["M9", 451.08, 140.08], ["M9", 451.08, 142.08], ["M9", 451.08, 144.08], ["M9", 451.08, 146.08], ["M9", 451.08, 148.08], ["M9", 451.08, 150.08], ["M9", 451.08, 152.08], ["M9", 451.08, 154.08], ["M9", 451.08, 178.08], ["M9", 451.08, 180.08], ["M9", 451.08, 182.08], ["M9", 451.08, 184.08], ["M9", 451.08, 186.08], ["M9", 451.08, 188.08], ["M9", 451.08, 190.08], ["M9", 451.08, 192.08], ["M9", 451.08, 194.08], ["M9", 451.08, 218.08], ["M9", 451.08, 220.08], ["M9", 451.08, 222.08], ["M9", 451.08, 224.08], ["M9", 451.08, 226.08], ["M9", 451.08, 228.08], ["M9", 451.08, 230.08], ["M9", 451.08, 232.08], ["M9", 451.08, 234.08], ["M9", 491.08, 18.08], ["M9", 491.08, 20.08], ["M9", 491.08, 22.08], ["M9", 491.08, 24.08], ["M9", 491.08, 26.08], ["M9", 491.08, 28.08], ["M9", 491.08, 30.08], ["M9", 491.08, 32.08], ["M9", 491.08, 34.08], ["M9", 491.08, 58.08], ["M9", 491.08, 60.08], ["M9", 491.08, 62.08], ["M9", 491.08, 64.08], ["M9", 491.08, 66.08], ["M9", 491.08, 68.08], ["M9", 491.08, 70.08], ["M9", 491.08, 72.08], ["M9", 491.08, 74.08], ["M9", 491.08, 98.08], ["M9", 491.08, 100.08], ["M9", 491.08, 102.08], ["M9", 491.08, 104.08], ["M9", 491.08, 106.08], ["M9", 491.08, 108.08], ["M9", 491.08, 110.08], ["M9", 491.08, 112.08], ["M9", 491.08, 114.08], ["M9", 491.08, 138.08], ["M9", 491.08, 140.08], ["M9", 491.08, 142.08], ["M9", 491.08, 144.08], ["M9", 491.08, 146.08], ["M9", 491.08, 148.08], ["M9", 491.08, 150.08], ["M9", 491.08, 152.08], ["M9", 491.08, 154.08], ["M9", 491.08, 178.08], ["M9", 491.08, 180.08], ["M9", 491.08, 182.08], ["M9", 491.08, 184.08], ["M9", 491.08, 186.08], ["M9", 491.08, 188.08], ["M9", 491.08, 190.08], ["M9", 491.08, 192.08], ["M9", 491.08, 194.08], ["M9", 491.08, 218.08], ["M9", 491.08, 220.08], ["M9", 491.08, 222.08], ["M9", 491.08, 224.08], ["M9", 491.08, 226.08], ["M9", 491.08, 228.08], ["M9", 491.08, 230.08], ["M9", 491.08, 232.08], ["M9", 491.08, 234.08]]

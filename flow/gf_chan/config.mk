@@ -40,12 +40,17 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY          = 0.70
 export POST_GLOBAL_PLACE_TCL  = $(project)/scripts/scan_stitch.tcl
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(level)/pre_clock.tcl
 export POST_CTS_TCL           = $(level)/clock.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# finish; M8 and M9 need a resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(project)/flow/set_rc.tcl
 
 # scan: chains 0 and 1 on the core clock, 2 and 3 on the lane clocks
 export SCAN_CHAINS = 0 core_clk 1 core_clk 2 lane0_rclk 3 lane1_rclk

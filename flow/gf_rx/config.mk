@@ -48,12 +48,22 @@ export MACRO_ROWS_HALO_Y = 1
 # placement
 export PLACE_DENSITY          = 0.65
 export POST_GLOBAL_PLACE_TCL  = $(project)/scripts/scan_stitch.tcl
-export HOLD_SLACK_MARGIN      = 20
+export HOLD_SLACK_MARGIN      = 5
 export SETUP_SLACK_MARGIN     = 0
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(level)/pre_clock.tcl
 export POST_CTS_TCL           = $(level)/clock.tcl
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# finish; M8 and M9 need a resistance for the drop analysis
+export PRE_FINAL_REPORT_TCL = $(project)/flow/set_rc.tcl
+
+# layout; the SRAMs have no layout in the kit
+chan_gds ?= $(project)/build/flow/gf_chan/results/asap7/gf_chan/base/6_final.gds
+export ADDITIONAL_GDS  = $(chan_gds)
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # scan: the top's own chains, two on the core clock and one on cfg_clk
 export SCAN_CHAINS      = 16 core_clk 17 core_clk 18 cfg_clk

@@ -38,7 +38,9 @@ set correlation_height [um [[[lindex $correlation 0] getMaster] getHeight]]
 # it, and the partition height with the correlation row and a 40 um logic
 # strip above it.
 set partition_channel 12.0
-set pin_channel 6.0
+# a pin channel must hold one VDD and VSS pair of the 5.4 um M5 straps
+# between the 1 um halos, or pdngen leaves its M2 rails unconnected
+set pin_channel 8.0
 set margin 2.0
 set logic_strip 40.0
 set row_width [expr {4 * $partition_width + 3 * $partition_channel}]
@@ -112,7 +114,7 @@ foreach inst [concat $partitions $correlation $accumulators] {
 }
 
 # pin channels
-# Soft blockages keep global placement out of the SRAMs' 6 um pin channels
+# Soft blockages keep global placement out of the SRAMs' 8 um pin channels
 # and of the partition channels, and leave them to the buffers that repair
 # and hold fixing add at the SRAM pins.
 proc soft_blockage {x0 y0 x1 y1} {
