@@ -21,6 +21,21 @@ views   = $(FLOW_DIR)/gf_chan/views
 
 rtl_sources := $(wildcard rtl/*.sv)
 
+# Stages follow their inputs' content, not their dates, so that a fresh
+# checkout over a kept build folder redoes only what changed. Each input has a
+# stamp with its checksum, rewritten only when the checksum changes; a first
+# stamp is dated 1970, so that it alone makes nothing out of date.
+stamps  = $(FLOW_DIR)/stamps
+content = $(foreach file,$(1),$(stamps)/$(subst /,+,$(file)).md5)
+
+$(stamps)/%.md5: FORCE
+	@mkdir -p $(@D)
+	@if [ ! -f $@ ]; then md5sum $(subst +,/,$*) > $@ && touch -d @0 $@; \
+	 else md5sum $(subst +,/,$*) | cmp -s - $@ || md5sum $(subst +,/,$*) > $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth-chan floorplan-chan place-chan cts-chan views-chan grt-chan route-chan final-chan gds-chan
 .PHONY: synth-rx floorplan-rx place-rx place check-floorplan cts-rx grt-rx route-rx final-rx gds-rx
 
@@ -31,7 +46,7 @@ place-chan: $(chan)/3_place.odb
 cts-chan: $(chan)/4_cts.odb
 views-chan: $(views)/gf_chan.lef $(views)/gf_chan_slow.lib $(views)/gf_chan_typical.lib $(views)/gf_chan_fast.lib
 
-$(chan)/1_2_yosys.v: $(rtl_sources) designs/gf_chan.json flow/gf_chan/config.mk
+$(chan)/1_2_yosys.v: $(call content,$(rtl_sources) designs/gf_chan.json flow/gf_chan/config.mk)
 	$(call orfs,gf_chan) do-yosys-canonicalize do-yosys
 
 $(chan)/1_synth.odb: $(chan)/1_2_yosys.v
@@ -39,15 +54,15 @@ $(chan)/1_synth.odb: $(chan)/1_2_yosys.v
 
 # the constraints are copied in again, since the flow reads them from its
 # synthesis results, so that a change restarts at the floorplan
-$(chan)/2_floorplan.odb: $(chan)/1_synth.odb constraints/gf_chan_func.sdc flow/gf_chan/floorplan.tcl \
-    flow/gf_chan/pdn.tcl scripts/pin_row.tcl scripts/scan_swap.tcl
+$(chan)/2_floorplan.odb: $(chan)/1_synth.odb $(call content,constraints/gf_chan_func.sdc \
+    flow/gf_chan/floorplan.tcl flow/gf_chan/pdn.tcl scripts/pin_row.tcl scripts/scan_swap.tcl)
 	cp constraints/gf_chan_func.sdc $(chan)/1_2_yosys.sdc
 	$(call orfs,gf_chan) do-1_synth do-floorplan
 
-$(chan)/3_place.odb: $(chan)/2_floorplan.odb scripts/scan_stitch.tcl
+$(chan)/3_place.odb: $(chan)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl)
 	$(call orfs,gf_chan) do-place
 
-$(chan)/4_cts.odb: $(chan)/3_place.odb flow/gf_chan/pre_clock.tcl flow/gf_chan/clock.tcl
+$(chan)/4_cts.odb: $(chan)/3_place.odb $(call content,flow/gf_chan/pre_clock.tcl flow/gf_chan/clock.tcl flow/set_rc.tcl)
 	$(call orfs,gf_chan) do-cts
 
 $(chan)/5_1_grt.odb: $(chan)/4_cts.odb
@@ -69,34 +84,38 @@ gds-chan: $(chan)/6_final.gds
 
 # partition views from the routed block with its extracted parasitics, one
 # corner a session
-$(views)/gf_chan_%.lib: $(chan)/6_final.odb scripts/write_views.tcl constraints/gf_chan_func.sdc
+$(views)/gf_chan_%.lib: $(chan)/6_final.odb $(call content,scripts/write_views.tcl constraints/gf_chan_func.sdc)
 	mkdir -p $(views)
 	$(call orfs,gf_chan) VIEW_ODB=$(CURDIR)/$(chan)/6_final.odb VIEW_SPEF=$(CURDIR)/$(chan)/6_final.spef \
 	  VIEW_DIR=$(CURDIR)/$(views) VIEW_CORNER=$* views
 
 $(views)/gf_chan.lef: $(views)/gf_chan_slow.lib
 
+# the views' stamps need the views themselves
+$(call content,$(views)/gf_chan.lef $(views)/gf_chan_slow.lib $(views)/gf_chan_fast.lib): \
+  $(views)/gf_chan.lef $(views)/gf_chan_slow.lib $(views)/gf_chan_fast.lib
+
 # gf_rx, with the four partitions as abstracts
 synth-rx: $(rx)/1_2_yosys.v
 floorplan-rx: $(rx)/2_floorplan.odb
 place-rx: $(rx)/3_place.odb
 
-$(rx)/1_2_yosys.v: $(rtl_sources) design.json flow/gf_rx/config.mk
+$(rx)/1_2_yosys.v: $(call content,$(rtl_sources) design.json flow/gf_rx/config.mk)
 	$(call orfs,gf_rx) do-yosys-canonicalize do-yosys
 
-$(rx)/1_synth.odb: $(rx)/1_2_yosys.v $(views)/gf_chan.lef
+$(rx)/1_synth.odb: $(rx)/1_2_yosys.v $(call content,$(views)/gf_chan.lef)
 	$(call orfs,gf_rx) do-1_synth
 
-$(rx)/2_floorplan.odb: $(rx)/1_synth.odb constraints/gf_rx_func.sdc flow/gf_rx/floorplan.tcl \
-    flow/gf_rx/pdn.tcl scripts/pin_row.tcl scripts/scan_swap.tcl \
-    $(views)/gf_chan_slow.lib $(views)/gf_chan_fast.lib
+$(rx)/2_floorplan.odb: $(rx)/1_synth.odb $(call content,constraints/gf_rx_func.sdc \
+    flow/gf_rx/floorplan.tcl flow/gf_rx/pdn.tcl scripts/pin_row.tcl scripts/scan_swap.tcl \
+    $(views)/gf_chan_slow.lib $(views)/gf_chan_fast.lib)
 	cp constraints/gf_rx_func.sdc $(rx)/1_2_yosys.sdc
 	$(call orfs,gf_rx) do-1_synth do-floorplan
 
-$(rx)/3_place.odb: $(rx)/2_floorplan.odb scripts/scan_stitch.tcl
+$(rx)/3_place.odb: $(rx)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl)
 	$(call orfs,gf_rx) do-place
 
-$(rx)/4_cts.odb: $(rx)/3_place.odb flow/gf_rx/pre_clock.tcl flow/gf_rx/clock.tcl
+$(rx)/4_cts.odb: $(rx)/3_place.odb $(call content,flow/gf_rx/pre_clock.tcl flow/gf_rx/clock.tcl flow/set_rc.tcl)
 	$(call orfs,gf_rx) do-cts
 
 $(rx)/5_1_grt.odb: $(rx)/4_cts.odb
