@@ -19,6 +19,28 @@ foreach {name flops} $::sram_clocks {
   puts "sram clock: $name on [$leaf getName] with $best, [expr {$nearest / 1000.0}] um away"
 }
 
+# The divider register takes its clock from the core clock mux, ahead of the
+# register tree, because cfg_clk comes one register and its own tree later
+# than its source and would otherwise trail core_clk by that much.
+set mux_out ""
+foreach inst [$block getInsts] {
+  if {[string match u_clocks/u_core_clock_mux/* [$inst getName]] && ![string match *buf* [$inst getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set mux_out [$iterm getNet]
+      }
+    }
+  }
+}
+set divider [lindex [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] u_clocks/divide_q*] 0]
+if {$mux_out eq "" || $divider eq ""} {
+  error "clock: core clock mux or divider register not found"
+}
+set divider_clock [[$block findInst $divider] findITerm CLK]
+$divider_clock disconnect
+$divider_clock connect $mux_out
+puts "clock: $divider clocked from [$mux_out getName]"
+
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(GF_SDC_FILE)
