@@ -1,10 +1,14 @@
 include = "signoff/gf_chan.limits.toml"
 design = "designs/gf_chan.json"
 
+# the flow folder of the run under judgement (-D flow=...)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/gf_chan/results/asap7/gf_chan/base/1_2_yosys.v"
-odb = "build/flow/gf_chan/results/asap7/gf_chan/base/6_final.odb"
-gds = "build/flow/gf_chan/results/asap7/gf_chan/base/6_final.gds"
+synth = "$flow/gf_chan/results/asap7/gf_chan/base/1_2_yosys.v"
+odb = "$flow/gf_chan/results/asap7/gf_chan/base/6_final.odb"
+gds = "$flow/gf_chan/results/asap7/gf_chan/base/6_final.gds"
 
 [[mode]]
 name = "func"

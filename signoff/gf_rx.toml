@@ -2,10 +2,16 @@ include = "signoff/gf_rx.limits.toml"
 design = "design.json"
 patience = 3
 
+# the flow folders of the run under judgement and of its partition
+# (-D flow=... -D chan_flow=...)
+[vars]
+flow = "build/flow"
+chan_flow = "build/flow"
+
 [files]
-synth = "build/flow/gf_rx/results/asap7/gf_rx/base/1_2_yosys.v"
-odb = "build/flow/gf_rx/results/asap7/gf_rx/base/6_final.odb"
-gds = "build/flow/gf_rx/results/asap7/gf_rx/base/6_final.gds"
+synth = "$flow/gf_rx/results/asap7/gf_rx/base/1_2_yosys.v"
+odb = "$flow/gf_rx/results/asap7/gf_rx/base/6_final.odb"
+gds = "$flow/gf_rx/results/asap7/gf_rx/base/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
@@ -17,9 +23,9 @@ model = ["tb/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "gf_chan"
-lef = "build/flow/gf_chan/views/gf_chan.lef"
-gds = "build/flow/gf_chan/results/asap7/gf_chan/base/6_final.gds"
-lib = { slow = "build/flow/gf_chan/views/gf_chan_slow.lib", typical = "build/flow/gf_chan/views/gf_chan_typical.lib", fast = "build/flow/gf_chan/views/gf_chan_fast.lib" }
+lef = "$chan_flow/gf_chan/views/gf_chan.lef"
+gds = "$chan_flow/gf_chan/results/asap7/gf_chan/base/6_final.gds"
+lib = { slow = "$chan_flow/gf_chan/views/gf_chan_slow.lib", typical = "$chan_flow/gf_chan/views/gf_chan_typical.lib", fast = "$chan_flow/gf_chan/views/gf_chan_fast.lib" }
 
 [[mode]]
 name = "func"
