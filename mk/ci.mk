@@ -17,10 +17,10 @@ ci-function: ci-function-chan ci-function-rx
 ci-early: ci-early-chan ci-early-rx
 
 ci-function-chan:
-	signoff run signoff/gf_chan.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/gf_chan-function
+	signoff run signoff/gf_chan.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/gf_chan-function
 
 ci-function-rx:
-	signoff run signoff/gf_rx.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/gf_rx-function
+	signoff run signoff/gf_rx.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/gf_rx-function
 
 ci-early-chan: $(chan)/3_place.odb
 	signoff run signoff/gf_chan.toml --early $(chan)/3_place.odb --out $(SIGNOFF_OUT)/gf_chan-early

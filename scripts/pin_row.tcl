@@ -31,8 +31,13 @@ proc place_pin_row {names edge from to layer} {
       west  {set location [list $x_min [expr {$y_min + $along}]]}
       east  {set location [list $x_max [expr {$y_min + $along}]]}
     }
-    place_pin -pin_name $name -layer $layer -location $location \
-      -pin_size [list $width [expr {10 * $width}]] -force_to_die_boundary
+    # the pin runs along its layer's tracks, into the die
+    if {$edge in {west east}} {
+      set size [list [expr {10 * $width}] $width]
+    } else {
+      set size [list $width [expr {10 * $width}]]
+    }
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }

@@ -153,7 +153,7 @@ Runs
      - dec_ready is 1 in 40% of the cycles. Ten devices arrive for eight regions, so two occasions are counted as dropped at each DMRS symbol while the regions are held. REGIONS is read with all regions in use, and DETECTIONS at the end.
      -
    * - repetitions
-     - Slot numbers 74 to 3 across the frame wrap. A strong device is accumulated over eight repetitions and saturates its sums. REPETITIONS is set to 1 between the beam 1 and beam 2 admissions of the same slot, so a device admitted at beam 2 is read out after one slot. One device a slot follows.
+     - Slot numbers 74 to 3 across the frame wrap. A strong device is accumulated over eight repetitions, with sums up to 314,840, so no value saturates. REPETITIONS is set to 1 between the beam 1 and beam 2 admissions of the same slot, so a device admitted at beam 2 is read out after one slot. One device a slot follows.
      - R1, R2
    * - review
      - 1-PRB occasions at the top of the carrier and no noise, so energies are exact. A device with energy 40 on each panel's own beam and 5 elsewhere is admitted at beam 2 with a running sum of 125 against a threshold of 100. Hypothesis A at 110 on beam 0 is replaced by B at 200 on beam 2 in the same occasion, and B is read out with beam 2. Four devices on the last four occasions are admitted at beams 1 and 3, late in the occasion sequence. In a last slot THRESHOLD is 3,014,656. Two devices reach exactly that sum on beam 0 and are never admitted. Four devices keep three panels' beam 0 energies (up to 2^20 - 1) while a fourth panel lifts the sum to THRESHOLD + 1 on beam 1, where they are admitted. Each word of the first two has a squared sum of 255 modulo 256, one below the next energy step, and an even energy.
@@ -173,7 +173,49 @@ The interface specification leaves some points open. The model and the testbench
 - All four panels are expected to contribute from the first header after the warm-up slot, and after rst_n from the first header that follows the release.
 - A panel whose lane stops or is soft-reset in mid-slot is expected back at the next slot header when its lanes are running again well before it, and at the header after that when the lane restarts just after its own header has passed.
 
-Not covered
------------
+Coverage
+--------
 
-The buffer overflow flags are read but never provoked, and the clear of the overflow flags is not observed. REPETITIONS of 0 and above 8 are not written. The scan ports are held at 0 (a separate scan shift simulation covers them), so no run clocks the design from scan_clk. No run makes the lockstep skip a waiting partition.
+The sign-off coverage check (signoff 1.6d, ``signoff run signoff/NAME.toml --only coverage``) runs the eight runs above at each level and counts every module's instances as one. The partition's modules are counted inside gf_rx, where the same runs test them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - lines
+     - branches
+   * - gf_rx
+     - 97.98% (1,701 of 1,736)
+     - 96.92% (660 of 681)
+   * - gf_chan
+     - 96.96% (605 of 624)
+     - 95.14% (235 of 247)
+
+Both levels pass the 90% bar with no exclusion. The branches that no run reaches are listed below. Those of gf_chan are a subset of those of gf_rx.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - branch
+     - reason
+   * - clock_mux.sv:9, reset_sync.sv:23
+     - The scan_mode arms. The scan ports are held at 0, so no run clocks the design from scan_clk or bypasses a reset synchronizer.
+   * - chan_cfg.sv:59, registers.sv:295, registers.sv:258, deskew.sv:367
+     - No program writes WIDTH = 7 or REPETITIONS above 8, reads LANE_RESET or clears the overflow flags.
+   * - device_table.sv:64, 66
+     - The device table clamps REPETITIONS again, but the register file already hands it 1 to 8, so neither arm can be taken in gf_rx.
+   * - acc_engine.sv:140
+     - Accumulator saturation. The largest sum in any run is 314,840, below 2^19.
+   * - energy.sv:73, selection.sv:184
+     - The energy cap. Only a correlation word with all four components at -32,768 reaches it, and no device is that strong.
+   * - device_table.sv:153
+     - Release of an unconfirmed device. No run has every panel leave between an admission and symbol 11 of the same slot.
+   * - deskew.sv:221
+     - A partition found misaligned while ACTIVE. This needs a short clock stop that loses words, and the bench's clock gaps lose none.
+   * - lane_rx.sv:99, deskew.sv:365, deskew.sv:325
+     - Buffer overflow, and rx_avail at its ceiling of 31, which needs a full buffer. The buffers are sized for the 8-word skew allowance, so only a lane outside it can overflow.
+   * - deskew.sv:194, both arms
+     - Headers of different slots at the two lanes of a panel in RESYNC. Both lanes carry the same slot number at a header and a buffer cannot hold a whole slot, so only lanes that disagree on the slot number get there.
+   * - deskew.sv:212, lockstep.sv:123, 149
+     - The skip of a waiting partition, at the pending limit or at a header of another slot. No run produces a partition that reaches its header outside the hold and the pending limit, which the lockstep chapter sizes for the skew allowance.

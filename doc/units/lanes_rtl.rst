@@ -154,35 +154,7 @@ An executed pop loads ``pos_`` in the next cycle: pos_valid, pos_header (the wor
 Latency
 -------
 
-The count starts at the lane clock edge that writes a word.
-
-.. list-table::
-   :header-rows: 1
-
-   * - step
-     - core cycles
-   * - Gray pointer through the two synchronizer flops
-     - at most 2
-   * - scan and count registers
-     - 1
-   * - rx_avail register
-     - 1
-   * - lockstep decision, rx_pop register
-     - 1
-   * - rx_pop entry register
-     - 1
-   * - buffer read, ``pos_`` register
-     - 1
-   * - latest lane word to ``pos_``
-     - at most 7
-   * - demap and correlator input
-     - 2
-   * - earliest lane waits 8 words x 1.28 ns
-     - 11.3
-   * - total
-     - 20.3
-
-After a header pop the next positions are popped two cycles after the header, so the first positions of a slot can wait up to 1.6 cycles more, 21.9 cycles in all. The unit testbench measures at most 19.3 cycles from the earliest lane's word to ``pos_`` (21.3 with demap and correlator input) with 8 words of skew, and the set leaves the mask 15.1 to 15.3 cycles after a stopped lane's last word.
+The latency from a lane word to the correlator input is counted step by step in the chapter Lane stop, restart and rejoin, section Latency. The unit testbench measures at most 19.3 cycles from the earliest lane's word to ``pos_`` with 8 words of skew, and the set leaves the mask 15.1 to 16.0 cycles after a stopped lane's last word.
 
 Status
 ------
@@ -221,5 +193,14 @@ Unit tests
    * - r13
      - lane 0 restarts just after its own header, so lane 1 waits at that header alone
      - lane 1 gives up its wait, both rejoin a slot later, no overflow
+   * - quick
+     - lane 2 stops 12 words before its header and restarts one word after it, as soon as panel 1 has left
+     - the set is held at the header, high-water marks at most 27, panel 1 rejoins a slot later
+   * - edge
+     - lane 6 stops in mid-slot and restarts in the cycle after panel 3 has left the set
+     - drop within 16 cycles of the last word, panel 3 rejoins at the next header
+   * - blip
+     - soft reset of lane 3 for one cycle
+     - panel 1 is out of the set 5 cycles after the reset begins and rejoins at the next header
 
 Each run also requires all four panels in the mask and no overflow flag at the end.

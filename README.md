@@ -30,7 +30,7 @@ The design is placed, not routed. Figures come from the runs in runs/ named in t
 
 ## Status
 
-Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, the self-checking testbench with mutants and coverage, constraints of both modes at both levels, and both levels placed at full size, the partition within its timing at placement. CI runs the bench and mutants of both levels, the partition's flow through global placement, `signoff run --early` at both levels and the floorplan check.
+Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, the self-checking testbench with mutants and coverage, constraints of both modes at both levels, and both levels placed at full size, the partition within its timing at placement. CI runs the bench, coverage and mutants of both levels, the partition's flow through global placement, `signoff run --early` at both levels and the floorplan check.
 
 Open: the top's core_clk slack at placement (-75.2 ps on the partitions' reset pins), the estimated IR drop at both levels, clock tree synthesis through the hierarchy, routing, GDS and the whole sign-off run of both levels in both modes, the SLVT share of the partition, and the own checks that need a routed design (flat timing, Gray bus delay and spread, insertion delay and skew). The open items stand in signoff/pending. The design is not signed off.
 
@@ -40,7 +40,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants at both levels, the flow of gf_chan through global placement, `signoff run --early` at both levels and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the flow of gf_chan through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make model` | the Murphi models of the lane protocol |
 | `make place` | both levels through global placement |
 | `make units` | the unit benches |
