@@ -34,3 +34,22 @@ set_input_delay {*}$tester -max 4000 $inputs
 set_input_delay {*}$tester -min 0 $inputs
 set_output_delay {*}$tester -max 4000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
+
+# lane crossings
+# In shift mode scan_en selects SI at every scan flop (SDFH: Q follows SI
+# while SE is 1), so a crossing's D pin captures nothing, and the lane
+# reset synchronizers, which hold no chain, only reset lane registers that
+# are themselves shifting. The same holds for the deskew registers that read
+# the lane buffers. Their hold against the 330 ps between the lane
+# and core trees therefore does not apply; setup stays timed at scan_clk.
+foreach lane {0 1} {
+  set receiver u_lanes/u_lane$lane
+  set first [get_pins "$receiver/u_write_sync/stage1_q*/D $receiver/u_read_sync/stage1_q*/D \
+    $receiver/u_overflow_sync/stage1_q*/D $receiver/u_ack_sync/stage1_q*/D \
+    $receiver/u_alive_sync/stage1_q*/D $receiver/u_toggle_sync/stage1_q*/D"]
+  set_false_path -hold -to $first
+  set resets [get_pins "$receiver/u_lane_reset/stage*_q*/RESETN $receiver/u_hold_ack/stage*_q*/RESETN $receiver/u_toggle_reset/stage*_q*/RESETN"]
+  set_false_path -hold -to $resets
+  set_false_path -hold -from [get_cells $receiver/buffer*] -to [get_pins u_lanes/u_deskew/*/D]
+}
+

@@ -60,8 +60,8 @@ module gf_rx_tb;
 
   // ports
   logic                  core_clk = 1'b0;
-  logic                  rst_n = 1'b0;
-  logic                  cfg_rst_n = 1'b0;
+  logic                  rst_n = 1'b1;
+  logic                  cfg_rst_n = 1'b1;
   logic                  cfg_clk_o;
   logic                  scan_clk = 1'b0;
   logic                  scan_en = 1'b0;
@@ -211,6 +211,15 @@ module gf_rx_tb;
     sum_q = sat16(sum_q);
     return {sum_i[15:0], sum_q[15:0]};
   endfunction
+
+  // The resets fall before the first clock edge, because their synchronizers
+  // assert on that edge, and a netlist that starts from random state would
+  // otherwise leave the core out of reset until the first clock.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+  end
 
   // clocks
   initial begin
