@@ -46,7 +46,7 @@ place-chan: $(chan)/3_place.odb
 cts-chan: $(chan)/4_cts.odb
 views-chan: $(views)/gf_chan.lef $(views)/gf_chan_slow.lib $(views)/gf_chan_typical.lib $(views)/gf_chan_fast.lib
 
-$(chan)/1_2_yosys.v: $(call content,$(rtl_sources) designs/gf_chan.json flow/gf_chan/config.mk)
+$(chan)/1_2_yosys.v: $(call content,$(rtl_sources) designs/gf_chan.json flow/gf_chan/synth.mk)
 	$(call orfs,gf_chan) do-yosys-canonicalize do-yosys
 
 $(chan)/1_synth.odb: $(chan)/1_2_yosys.v
@@ -62,10 +62,13 @@ $(chan)/2_floorplan.odb: $(chan)/1_synth.odb $(call content,constraints/gf_chan_
 $(chan)/3_place.odb: $(chan)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl)
 	$(call orfs,gf_chan) do-place
 
-$(chan)/4_cts.odb: $(chan)/3_place.odb $(call content,flow/gf_chan/pre_clock.tcl flow/gf_chan/clock.tcl flow/set_rc.tcl)
+# the flow repairs mode func; hold in mode shift is repaired after it
+$(chan)/4_cts.odb: $(chan)/3_place.odb $(call content,flow/gf_chan/pre_clock.tcl flow/gf_chan/clock.tcl \
+    flow/set_rc.tcl scripts/shift_hold.tcl constraints/gf_chan_shift.sdc)
 	$(call orfs,gf_chan) do-cts
+	$(call orfs,gf_chan) TCL=$(CURDIR)/scripts/shift_hold.tcl tcl | tee $(FLOW_DIR)/gf_chan/shift_hold.log
 
-$(chan)/5_1_grt.odb: $(chan)/4_cts.odb
+$(chan)/5_1_grt.odb: $(chan)/4_cts.odb $(call content,scripts/eco_vt.tcl)
 	$(call orfs,gf_chan) do-5_1_grt
 
 $(chan)/5_route.odb: $(chan)/5_1_grt.odb
@@ -100,7 +103,7 @@ synth-rx: $(rx)/1_2_yosys.v
 floorplan-rx: $(rx)/2_floorplan.odb
 place-rx: $(rx)/3_place.odb
 
-$(rx)/1_2_yosys.v: $(call content,$(rtl_sources) design.json flow/gf_rx/config.mk)
+$(rx)/1_2_yosys.v: $(call content,$(rtl_sources) design.json flow/gf_rx/synth.mk)
 	$(call orfs,gf_rx) do-yosys-canonicalize do-yosys
 
 $(rx)/1_synth.odb: $(rx)/1_2_yosys.v $(call content,$(views)/gf_chan.lef)

@@ -5,21 +5,9 @@ export PLATFORM        = asap7
 project := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
 level   := $(project)/flow/gf_chan
 
-# sources and constraints
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES ?= $(shell python3 $(project)/scripts/design_files.py $(project)/designs/gf_chan.json)
-export SDC_FILE       = $(project)/constraints/gf_chan_func.sdc
-export GF_SDC_FILE    = $(SDC_FILE)
-export PROJECT_DIR    = $(project)
-export ABC_CLOCK_PERIOD_IN_PS = 904.2
-
-# synthesis
-export CORNER                  = WC
-export ASAP7_USE_VT            = LVT RVT SLVT
-export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
+# sources, constraints and synthesis, apart so that a change below
+# restarts no synthesis
+include $(level)/synth.mk
 
 # corners for repair
 export CORNERS        = slow fast
@@ -40,7 +28,7 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY          = 0.70
 export POST_GLOBAL_PLACE_TCL  = $(project)/scripts/scan_stitch.tcl
-export HOLD_SLACK_MARGIN      = 5
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # clock tree
@@ -48,6 +36,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(level)/pre_clock.tcl
 export POST_CTS_TCL           = $(level)/clock.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+
+# global routing: slews with a margin, since routed wires slowed edges past
+# the limit, and SLVT cells back to LVT or RVT where slack allows
+export SLEW_MARGIN           = 20
+export POST_GLOBAL_ROUTE_TCL = $(project)/scripts/eco_vt.tcl
 
 # finish; M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(project)/flow/set_rc.tcl
