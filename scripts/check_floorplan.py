@@ -14,6 +14,7 @@ UTILIZATION_TOLERANCE = 3.0
 ASPECT_TOLERANCE = 0.05
 PARTITION_CHANNEL = 12.0
 PIN_CHANNEL = 8.0
+LANE_STRIP = 6.0
 STANDING = {"R0", "MY", "MX", "R180"}
 
 results = []
@@ -147,9 +148,10 @@ def check_rx_floorplan(db, block):
     check("macros stand", not lying, " ".join(lying[:3]))
 
     names = [p.getName() for p in partitions]
-    south = all(abs(p.getBBox().yMin() - core.yMin()) <= block.getDbUnitsPerMicron() for p in partitions)
+    strip = LANE_STRIP * block.getDbUnitsPerMicron()
+    south = all(abs(p.getBBox().yMin() - core.yMin() - strip) <= block.getDbUnitsPerMicron() for p in partitions)
     gaps = [um(block, b.getBBox().xMin() - a.getBBox().xMax()) for a, b in zip(partitions, partitions[1:])]
-    check("partitions R0 along the south edge in order",
+    check("partitions R0 above the lane strip along the south edge in order",
           south and all(p.getOrient() == "R0" for p in partitions)
           and names == sorted(names, key=lambda n: int(re.sub(r"\D", "", n) or 0)), " ".join(names))
     check("partition channels", all(abs(g - PARTITION_CHANNEL) <= 0.1 for g in gaps),

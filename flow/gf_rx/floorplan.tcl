@@ -35,14 +35,17 @@ set correlation_height [um [[[lindex $correlation 0] getMaster] getHeight]]
 # outline
 # The core is the larger of what the starting utilization gives at 2:1 and
 # what the macros need: the partition row with two accumulator groups beside
-# it, and the partition height with the correlation row and a 40 um logic
-# strip above it.
+# it, and the partition height with the lane buffer strip below it and the
+# correlation row and a 40 um logic strip above it.
 set partition_channel 12.0
 # a pin channel must hold one VDD and VSS pair of the 5.4 um M5 straps
 # between the 1 um halos, or pdngen leaves its M2 rails unconnected
 set pin_channel 8.0
 set margin 2.0
 set logic_strip 40.0
+# the lane ports' input buffers stand in a strip below the partition row,
+# straight under the partitions' lane pins
+set lane_strip 6.0
 set row_width [expr {4 * $partition_width + 3 * $partition_channel}]
 set side_width [expr {3 * ($sram_width + $pin_channel) + $margin}]
 set area 0.0
@@ -52,7 +55,7 @@ foreach inst [$block getInsts] {
 }
 set width [expr {sqrt(2 * $area / ($::env(CORE_UTILIZATION) / 100.0))}]
 set width [expr {max($width, $row_width + 2 * $side_width + 2 * $margin)}]
-set width [expr {max($width, 2 * ($partition_height + $correlation_height + $logic_strip + 2 * $margin))}]
+set width [expr {max($width, 2 * ($lane_strip + $partition_height + $correlation_height + $logic_strip + 2 * $margin))}]
 set site_width 0.054
 set row_height 0.27
 set width [expr {ceil($width / 4 / $site_width) * 4 * $site_width}]
@@ -69,16 +72,17 @@ set core_bottom [um [$core yMin]]
 set core_right [um [$core xMax]]
 set core_top [um [$core yMax]]
 
-# partitions along the south edge, west to east, with 12 um channels
+# partitions along the south edge above the lane strip, west to east, with
+# 12 um channels
 set row_left [expr {($width - $row_width) / 2}]
 foreach inst $partitions index {0 1 2 3} {
   set x [expr {$row_left + $index * ($partition_width + $partition_channel)}]
-  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $x [expr {$core_bottom + $lane_strip}]] -orientation R0
 }
 
 # accumulator macros stand beside u_chan0 (even words) and u_chan3 (odd
 # words), top edge level with the partitions, pins toward the partitions
-set stack_top [expr {$core_bottom + $partition_height}]
+set stack_top [expr {$core_bottom + $lane_strip + $partition_height}]
 set even {}
 set odd {}
 foreach inst $accumulators {
