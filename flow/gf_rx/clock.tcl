@@ -46,6 +46,14 @@ set ::clock_tree_built 1
 read_sdc $::env(GF_SDC_FILE)
 estimate_parasitics -placement
 
+# With both corners loaded, the divided cfg_clk and the forwarded cfg_clk_o
+# take the slow corner's latency up to the divider at the fast corner too,
+# which shows the AXI4-Lite ports hundreds of ps of hold miss that sign-off,
+# one corner at a time, does not see. Hold repair leaves those ports alone
+# in the flow; sign-off reads the constraints without this.
+set_false_path -hold -from [get_ports axi_*]
+set_false_path -hold -to [get_ports axi_*]
+
 # the tree as built
 report_clock_skew -setup
 report_clock_min_period
