@@ -1,6 +1,6 @@
 SIMS_DIR   ?= build/sims
-SIMS_FLOW  ?= build/lead/flow
-SCAN_STAGE ?= 3_place
+SIMS_FLOW  ?= $(FLOW_DIR)
+SCAN_STAGE ?= 6_final
 CHAN_ODB   ?= $(SIMS_FLOW)/gf_chan/results/asap7/gf_chan/base/$(SCAN_STAGE).odb
 RX_ODB     ?= $(SIMS_FLOW)/gf_rx/results/asap7/gf_rx/base/$(SCAN_STAGE).odb
 CHAN_SYNTH ?= $(SIMS_FLOW)/gf_chan/results/asap7/gf_chan/base/1_2_yosys.v
