@@ -2,37 +2,39 @@
 
 gf_rx is the four-panel grant-free multi-beam uplink receiver of an FR2 base station: one 400 MHz carrier at 120 kHz spacing, received from four dual-polarized panels over eight serial lanes. Four channel partitions (gf_chan) align the lanes, correlate the DMRS of 16 occasions against the Gold-sequence hypotheses on four beams and weight the payload by the conjugate channel estimate. The top admits devices on the running joint sum of their energies, sums the four panels' payload, accumulates it over up to eight repetition slots in SRAM and streams it to the PUSCH decoder. It is written in SystemVerilog and implemented in the ASAP7 kit at 1,105.92 MHz with OpenROAD-flow-scripts.
 
-<img src="runs/gf_rx_placed.png" width="480" alt="gf_rx placed: four partitions along the south edge, accumulator macros beside them, correlation macros along the north edge">
+<img src="runs/gf_rx_placed.png" width="480" alt="gf_rx placed: four partitions along the south edge, accumulator macros beside them, correlation macros along the north edge"> <img src="runs/gf_chan_routed.png" width="120" alt="gf_chan routed">
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and arithmetic in [doc/interface.rst](doc/interface.rst) and each unit in doc/units/. The review findings and the tests that cover them are in [doc/design_review.rst](doc/design_review.rst), the runs in [runs/](runs/).
 
 ## Targets and results
 
-The design is placed, not routed. Figures come from the runs in runs/ named in the last column, on commit 9debae6, whose RTL has the partition's reset entry register; timing is at the slow corner with placement parasitics and ideal clocks, and IR drop rests on estimated activity, so both are estimates of what sign-off will read.
+Both levels have been taken from RTL to GDS once, and the partition has a whole sign-off run. Neither level is signed off. The partition figures come from its second pass (`build/pass2/flow`, commit 352268e) and its sign-off run (runs/signoff.csv). The top's figures come from its first routed pass (`build/pass1/flow`, commits e86fa55 and c7b7676 of its floorplan and clock scripts), which was built against the partition views of the first pass. Run records are in runs/.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| core_clk setup, slow corner | slack >= 0 at sign-off; within 5% of the period (-45 ps) at placement | gf_chan +35.1 ps, gf_rx -75.2 ps (partition reset pins) | partition met; top open | 2026-12-22-reset-entry |
-| cfg_clk setup | as above | gf_rx +331.3 ps | met at placement | 2026-12-22-reset-entry |
-| lane_rclk setup | as above | gf_chan +265.3 ps, gf_rx +215.6 ps worst lane | met at placement | 2026-12-22-reset-entry |
-| throughput | >= 0.64 REs a core cycle and partition | 1.412 (bench_re_per_cycle) | met | signoff --only bench, workload |
-| lane latency | <= 24 core cycles at 8 words of skew | 22.9 cycles by count at a slot header, 21.3 measured | met (lane unit bench) | doc/units/lanes.rst |
-| buffer fill | <= 26.7 of 32 entries (held to 27) | 18 | met | bench workload |
-| testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | all runs pass at both levels; coverage passes; 26 of 30 and 27 of 30 | met | signoff --only lock,design,bench,coverage,mutants |
-| cells | 26,000 a partition, 16,500 at the top, 120,500 in all (planned) | 57,900 and 36,600 after synthesis at HYPOTHESES = 4, 268,000 in all | planned size corrected in the plan | 2026-12-22-synth |
+| sign-off, gf_chan | SIGNOFF PASS | FAIL on electrical (37 pins over 0.32 ns of slew at SS, all on one tie net of 74 loads in u_weight) and slack (hold, worst -40 ps in shift at FF, 24 endpoints; -15.5 ps in func at FF, 2 endpoints) | open | signoff, pass 2 |
+| sign-off, gf_rx | SIGNOFF PASS | see runs/2026-12-22-first-pass.rst | open | |
+| core_clk setup, slow corner | slack >= 0 at sign-off; -45 ps at placement | gf_chan +14.6 ps at sign-off (pass 1), +15.1 ps in the flow's final report (pass 2); gf_rx +47.6 ps at placement | met in the partition | signoff; 2026-12-22-first-pass |
+| hold | slack >= 0 in every mode and corner | gf_chan -40 ps worst (shift, FF), 24 endpoints | open | signoff, pass 2 |
+| throughput | >= 0.64 REs a core cycle and partition | 1.412 (bench_re_per_cycle) | met | signoff bench, workload |
+| lane latency | <= 24 core cycles at 8 words of skew | 21.6 cycles with the probe of `make check-lane-latency`; 22.9 by count at a slot header | met | doc/units/checks.rst, doc/units/lanes.rst |
+| testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | gf_rx 98.0% lines, 96.9% branches; gf_chan 97.0%, 95.1%; mutants 90% and 75% (gf_chan) | met | signoff bench, coverage, mutants |
+| cells | 26,000 a partition, 16,500 at the top, 120,500 in all (planned) | 57,900 and 36,600 after synthesis at HYPOTHESES = 4 | planned size corrected in the plan | 2026-12-22-synth |
 | SRAM macros | 14 at HYPOTHESES = 8 | 10 (HYPOTHESES = 4) | follows HYPOTHESES | 2026-12-22-synth |
-| starting utilization | 58% partition, 52% top | 58.1%, 52.6% | met | 2026-12-22-place |
-| SLVT share | <= 25% of cells | gf_chan 47.1%, gf_rx 15.1% after placement | partition open | 2026-12-22-reset-entry |
-| static IR drop | <= 0.5% partition, <= 2.5% top | estimate at placement: gf_chan 1.20% VDD, gf_rx 3.51% VDD and 5.44% VSS | open | 2026-12-22-ir-floorplan |
-| clock insertion and skew | core_clk <= 595 ps, cfg_clk <= 714 ps, skew <= 100 ps; lanes <= 350 ps, skew <= 80 ps | not measured through the hierarchy | open | |
-| Gray pointer buses | <= 450 ps, spread <= 100 ps | 115 to 184 ps, spread 24 ps at placement in gf_chan; bounded by set_max_delay 450 ps | met at placement; routed figure open | 2026-12-22-place |
-| DRC, LVS, routing, sign-off | SIGNOFF PASS at both levels | not run: the design is not routed | open | |
+| starting utilization | 58% partition, 52% top | 58.1%, 52.0% | met | check_floorplan |
+| SLVT share | <= 25% of cells | gf_chan 24.0% after global route (47.1% before the swap), gf_rx 15.1% | met in the flow; final count open | pass 2 global route log |
+| static IR drop | <= 0.5% partition, <= 2.5% top | gf_chan 0.23% at sign-off (11.5 mW workload power, pass 1) | partition met | signoff, pass 1 |
+| clock insertion and skew | core_clk <= 595 ps, cfg_clk <= 714 ps, skew <= 100 ps through the hierarchy; lanes <= 350 ps, skew <= 80 ps | partition core_clk about 420 ps (mean, SS) and 500 ps at its latest register; top registers about 850 ps; lanes about 160 ps | core_clk and cfg_clk open; lanes met | 2026-12-22-clock-trees |
+| Gray pointer buses | <= 450 ps, spread <= 100 ps | 150.7 ps, spread 37.2 ps (routed partition, top after its tree) | met on the mixed data | doc/units/checks.rst |
+| scan | every chain shifts a pattern end to end | 23 chains (4 a partition, 3 at the top) pass on the placed levels | met at placement | make scan-sim |
+| reset | no control output unknown after reset | passes on the RTL and the synthesized netlists, the netlist run with the divider register preset | met with the preset noted | make reset-sim |
+| DRC, LVS, routing | clean | gf_chan clean (kit deck on 36 of 153 windows, LVS by tracing); gf_rx see the run record | partition met | signoff |
 
 ## Status
 
-Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, the self-checking testbench with mutants and coverage, constraints of both modes at both levels, and both levels placed at full size, the partition within its timing at placement. CI runs the bench, coverage and mutants of both levels, the partition's flow through global placement, `signoff run --early` at both levels and the floorplan check.
+Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, the self-checking testbench with mutants and coverage (both in CI), constraints of both modes at both levels, both levels placed at full size within their timing targets (issue of the trial netlist), the partition routed to GDS with a whole sign-off run, the top routed to GDS, the project's own checks (flat timing, Gray buses, clock tree, utilization, SLVT share, lane latency, scan shift, four-state reset), and `make signoff`.
 
-Open: the top's core_clk slack at placement (-75.2 ps on the partitions' reset pins), the estimated IR drop at both levels, clock tree synthesis through the hierarchy, routing, GDS and the whole sign-off run of both levels in both modes, the SLVT share of the partition, and the own checks that need a routed design (flat timing, Gray bus delay and spread, insertion delay and skew). The open items stand in signoff/pending. The design is not signed off.
+Open, each in signoff/pending: the partition's slew on one tie net and its last hold misses, the top's sign-off, the clock insertion targets at both levels (the partition's gated tree is about 500 ps deep, and the top's registers sit near 850 ps), flat timing across the hierarchy on the routed levels (rx_state through the lockstep to rx_pop missed by 81 ps with placement parasitics), and the RTL freeze, which waits for the last RTL changes that these runs call for. The design is not signed off.
 
 ## Use
 
@@ -43,6 +45,10 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 | `make ci` | the test command: bench, coverage and mutants at both levels, the flow of gf_chan through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make model` | the Murphi models of the lane protocol |
 | `make place` | both levels through global placement |
+| `make gds-chan gds-rx views-chan` | each level to GDS, and the partition's timing views from its routed database |
+| `make signoff` | both levels to GDS, `signoff run` at both levels (recorded in runs/signoff.csv), then the project's own checks; `FLOW_DIR` names the build folder |
+| `make checks`, `make checks-fail` | the project's own checks on the final databases, and their failing cases |
+| `make scan-sim reset-sim` | scan shift through every chain, and the four-state reset simulation |
 | `make units` | the unit benches |
 | `make ir-chan ir-rx` | static IR drop of the placed levels with estimated activity |
 | `python3 model/gen_cases.py` | regenerates tests/cases from the reference model |
