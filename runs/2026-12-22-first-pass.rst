@@ -42,7 +42,7 @@ Partition
      - 24.0% after global route
    * - sign-off gatesim
      - 0 of 16 runs (the admission order assertion at the first edge)
-     - see below
+     - 16 of 16
    * - sign-off hold, worst
      - -222.7 ps (shift, SS), 130 to 244 endpoints a corner
      - -40.3 ps (shift, FF), 24 endpoints
@@ -54,11 +54,12 @@ Partition
      - 37 pins at SS
    * - sign-off setup
      - +14.6 ps
-     - see runs/signoff.csv
+     - +14.4 ps
    * - static IR drop
      - 0.23% (1.64 mV) at 11.5 mW
-     - see runs/signoff.csv
+     - 0.23% (1.63 mV) at 11.2 mW
 
+Pass 2 fails only slack (hold) and electrical, both in signoff/pending.
 Pass 1 failed gatesim, slack and electrical; every other check passed,
 among them drc (the kit's deck on 36 of the die's 153 windows), lvs (by
 tracing, since the kit has no LVS deck), routing, ir, power, equiv, rtl,
