@@ -11,3 +11,7 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-22,gf_rx,IR drop at placement,2026-12-22-ir-floorplan.rst,,,,524.2 x 262.2,,,,,,,,,typical 0.70 V; activity 0.2; 297 mW with partitions at 56.7 mW; VDD 24.6 mV (3.51%); VSS 38.1 mV (5.44%); limit 2.5%; estimate
 2026-12-22,gf_chan,global placement,2026-12-22-reset-entry.rst,,,,,,+35.1,,+265.3,,,,,rst_n entry register; SLVT 47.1%
 2026-12-22,gf_rx,global placement,2026-12-22-reset-entry.rst,,,,,,-75.2,+331.3,+215.6,,,,,partition reset pins; SLVT 15.1%
+2026-12-22,gf_rx,global placement,2026-12-22-first-pass.rst,,,,,52.0,+47.6,+358.5,+135.3,,,,,partition views of the run's own folder
+2026-12-22,gf_chan,route (pass 1),2026-12-22-first-pass.rst,,,,83.7 x 165.4,,+15.8,,,0,,,0,flow's final report; sign-off FAIL on gatesim slack electrical
+2026-12-22,gf_chan,sign-off (pass 2),2026-12-22-first-pass.rst,57891,,8608,83.7 x 165.4,,+14.4,,,,-40.3,,0,FAIL on slack (hold) and electrical (one tie net); IR 0.23%; 11.2 mW; SLVT 24.0% at global route
+2026-12-22,gf_rx,route (pass 1),2026-12-22-first-pass.rst,,,,,,+0.3,,,0,,0,0,flow's final report; built against the partition views of pass 1
