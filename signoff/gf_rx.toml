@@ -73,6 +73,18 @@ from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through the core and cfg reset synchronizers"
 
+# every response is OKAY, and the registers are 32-bit words at word
+# addresses, so the byte offset is not decoded (write strobes select bytes)
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp*", "axi_rresp*"]
+reason = "every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words at word addresses, so the byte offset within a word is not decoded"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
