@@ -94,3 +94,79 @@ cfg_clk was wrong (the fast corner took the slow corner's latency up to the
 divider), before the flow left those ports out of hold repair. The flow's
 last view of the top after global route: setup +0.3 ps, hold -310 ps on
 u_axi_slave/axi_rdata, which one corner at a time should not show.
+
+The routed top had no routing violation, and the flow's final report read
+setup +0.3 ps. Sign-off ran as ``signoff run signoff/gf_rx.toml -D
+flow=build/pass1/flow -D chan_flow=build/pass2/flow --record``, so the top
+built against the first partition views was judged with the second pass of
+the partition. Its failures, each in signoff/pending:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - cause
+   * - structure
+     - constant axi_bresp and axi_rresp, unread axi_*addr[1:0]
+     - true of the specification; now listed with reasons, and the check
+       passes alone
+   * - macros, lvs
+     - LEF differs from the one routed against; 8 shorts into u_chan0
+     - the partition views of the first pass
+   * - electrical
+     - 3.46 ns of slew on the scan_clk net at the clock muxes
+     - scan_clk has no tree in mode func
+   * - clocks
+     - 153 ps of clock slew at the divider register (TT)
+     - the divider moved onto the mux output net
+   * - slack
+     - func hold -6.6 ps; shift hold -411 ps, output hold -482 ps
+     - the top has no shift-mode exceptions or shift hold repair yet
+   * - gatesim
+     - corr_bank order assertion at the first edge
+     - the partition's synchronous reset entry starts random
+   * - ir
+     - 6.88% VDD, 3.80% VSS
+     - over 2.5% with the 16 um bumps on a 40 um pitch
+
+The other checks passed, among them bench, coverage, mutants, equiv, rtl,
+crossings, placement, grid, routing, power, corners, parasitics, sdc,
+constrained and exceptions.
+
+Own checks
+----------
+
+``make checks`` on the routed top (pass 1) and partition (pass 2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - result
+   * - flat timing, func slow
+     - core_clk setup -44.1 ps (11 endpoints), hold -65.7 ps (140)
+     - fail; 3,144 top drivers lack extracted parasitics
+   * - flat timing, func fast
+     - core_clk hold -47.5 ps (178)
+     - fail
+   * - flat timing, shift
+     - scan_clk hold -411.4 ps (SS), -265.8 ps (FF)
+     - fail
+   * - Gray pointer buses
+     - at most 175.9 ps, spread at most 43.5 ps
+     - pass
+   * - clock tree
+     - core_clk 968 ps insertion, 460 ps skew; cfg_clk 985 ps; lanes 158 to
+       164 ps, 5.8 ps skew
+     - fail (lanes pass)
+   * - utilization
+     - 58.5% and 52.0% at the start
+     - pass
+   * - SLVT share
+     - gf_chan 23.0%, gf_rx 13.1%, chip 21.5%
+     - pass
+   * - lane latency
+     - 21.59 core cycles
+     - pass

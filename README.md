@@ -8,33 +8,34 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Both levels have been taken from RTL to GDS once, and the partition has a whole sign-off run. Neither level is signed off. The partition figures come from its second pass (`build/pass2/flow`, commit 352268e) and its sign-off run (runs/signoff.csv). The top's figures come from its first routed pass (`build/pass1/flow`, commits e86fa55 and c7b7676 of its floorplan and clock scripts), which was built against the partition views of the first pass. Run records are in runs/.
+Both levels have been taken from RTL to GDS, and both have a whole sign-off run. Neither level is signed off. The partition figures come from its second pass (`build/pass2/flow`, commit 352268e) and its sign-off run (runs/signoff.csv). The top's figures come from its first routed pass (`build/pass1/flow`, commits e86fa55 and c7b7676 of its floorplan and clock scripts), which was built against the partition views of the first pass and judged with the second; the own checks ran on those two databases. Run records are in runs/, the figures in runs/2026-12-22-first-pass.rst.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
 | sign-off, gf_chan | SIGNOFF PASS | FAIL on electrical (37 pins over 0.32 ns of slew at SS, all on one tie net of 74 loads in u_weight) and slack (hold, worst -40 ps in shift at FF, 24 endpoints; -15.5 ps in func at FF, 2 endpoints) | open | signoff, pass 2 |
-| sign-off, gf_rx | SIGNOFF PASS | see runs/2026-12-22-first-pass.rst | open | |
+| sign-off, gf_rx | SIGNOFF PASS | FAIL on macros and lvs (views of the first partition pass), electrical (scan_clk without a tree), clocks, slack (shift hold), gatesim and ir; the rest passes | open | signoff, top pass 1 |
 | core_clk setup, slow corner | slack >= 0 at sign-off; -45 ps at placement | gf_chan +14.6 ps at sign-off (pass 1), +15.1 ps in the flow's final report (pass 2); gf_rx +47.6 ps at placement | met in the partition | signoff; 2026-12-22-first-pass |
-| hold | slack >= 0 in every mode and corner | gf_chan -40 ps worst (shift, FF), 24 endpoints | open | signoff, pass 2 |
+| hold | slack >= 0 in every mode and corner | gf_chan -40 ps worst (shift, FF), 24 endpoints; flat across both levels -65.7 ps (func), -411 ps (shift) | open | signoff, pass 2; make checks |
+| flat timing across the hierarchy | setup >= 0 | core_clk -44.1 ps, 11 endpoints | open | make checks |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 (bench_re_per_cycle) | met | signoff bench, workload |
-| lane latency | <= 24 core cycles at 8 words of skew | 21.6 cycles with the probe of `make check-lane-latency`; 22.9 by count at a slot header | met | doc/units/checks.rst, doc/units/lanes.rst |
+| lane latency | <= 24 core cycles at 8 words of skew | 21.59 cycles measured by the probe of `make check-lane-latency`; 22.9 by count at a slot header | met | make checks, doc/units/lanes.rst |
 | testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | gf_rx 98.0% lines, 96.9% branches; gf_chan 97.0%, 95.1%; mutants 90% and 75% (gf_chan) | met | signoff bench, coverage, mutants |
 | cells | 26,000 a partition, 16,500 at the top, 120,500 in all (planned) | 57,900 and 36,600 after synthesis at HYPOTHESES = 4 | planned size corrected in the plan | 2026-12-22-synth |
 | SRAM macros | 14 at HYPOTHESES = 8 | 10 (HYPOTHESES = 4) | follows HYPOTHESES | 2026-12-22-synth |
 | starting utilization | 58% partition, 52% top | 58.1%, 52.0% | met | check_floorplan |
-| SLVT share | <= 25% of cells | gf_chan 24.0% after global route (47.1% before the swap), gf_rx 15.1% | met in the flow; final count open | pass 2 global route log |
-| static IR drop | <= 0.5% partition, <= 2.5% top | gf_chan 0.23% at sign-off (11.5 mW workload power, pass 1) | partition met | signoff, pass 1 |
-| clock insertion and skew | core_clk <= 595 ps, cfg_clk <= 714 ps, skew <= 100 ps through the hierarchy; lanes <= 350 ps, skew <= 80 ps | partition core_clk about 420 ps (mean, SS) and 500 ps at its latest register; top registers about 850 ps; lanes about 160 ps | core_clk and cfg_clk open; lanes met | 2026-12-22-clock-trees |
-| Gray pointer buses | <= 450 ps, spread <= 100 ps | 150.7 ps, spread 37.2 ps (routed partition, top after its tree) | met on the mixed data | doc/units/checks.rst |
+| SLVT share | <= 25% of cells | gf_chan 23.0%, gf_rx 13.1%, chip 21.5% (47.1% in the partition before the swap) | met | make checks |
+| static IR drop | <= 0.5% partition, <= 2.5% top | gf_chan 0.23% (11.2 mW workload power); gf_rx 6.88% VDD, 3.80% VSS | partition met, top open | signoff |
+| clock insertion and skew | core_clk <= 595 ps, cfg_clk <= 714 ps, skew <= 100 ps through the hierarchy; lanes <= 350 ps, skew <= 80 ps | core_clk 968 ps, skew 460 ps; cfg_clk 985 ps; lanes 158 to 164 ps, skew at most 5.8 ps | core_clk and cfg_clk open; lanes met | make checks |
+| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 175.9 ps, spread at most 43.5 ps in all four partitions | met | make checks |
 | scan | every chain shifts a pattern end to end | 23 chains (4 a partition, 3 at the top) pass on the placed levels | met at placement | make scan-sim |
 | reset | no control output unknown after reset | passes on the RTL and the synthesized netlists, the netlist run with the divider register preset | met with the preset noted | make reset-sim |
-| DRC, LVS, routing | clean | gf_chan clean (kit deck on 36 of 153 windows, LVS by tracing); gf_rx see the run record | partition met | signoff |
+| DRC, LVS, routing | clean | gf_chan clean (kit deck on 36 of 153 windows, LVS by tracing); gf_rx routing clean, 8 shorts into u_chan0 from the view mismatch | partition met | signoff |
 
 ## Status
 
 Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, the self-checking testbench with mutants and coverage (both in CI), constraints of both modes at both levels, both levels placed at full size within their timing targets (issue of the trial netlist), the partition routed to GDS with a whole sign-off run, the top routed to GDS, the project's own checks (flat timing, Gray buses, clock tree, utilization, SLVT share, lane latency, scan shift, four-state reset), and `make signoff`.
 
-Open, each in signoff/pending: the partition's slew on one tie net and its last hold misses, the top's sign-off, the clock insertion targets at both levels (the partition's gated tree is about 500 ps deep, and the top's registers sit near 850 ps), flat timing across the hierarchy on the routed levels (rx_state through the lockstep to rx_pop missed by 81 ps with placement parasitics), and the RTL freeze, which waits for the last RTL changes that these runs call for. The design is not signed off.
+Open, each in signoff/pending: the partition's slew on one tie net and its last hold misses; the top's pass against the current partition views, its scan_clk tree, its shift-mode constraints and hold repair, its static IR drop and its gate simulation (the partition needs an asynchronously asserted reset); the clock insertion targets (core_clk 968 ps through the hierarchy against 595 ps); flat timing across the hierarchy; and the RTL freeze, which waits for the RTL changes that these runs call for (the partition's reset, the rx_state to rx_pop path). The design is not signed off.
 
 ## Use
 
