@@ -129,7 +129,15 @@ the partition. Its failures, each in signoff/pending:
    * - ir
      - 6.88% VDD, 3.80% VSS
      - over 2.5% with the 16 um bumps on a 40 um pitch
+   * - drc
+     - M4.AUX.3, 6 markers at the north-west corner of u_chan0 (deck on
+       287 of 1,431 windows)
+     - the partition layout of the second pass
+   * - levels
+     - the partition's run fails
+     - gf_chan rows of signoff/pending
 
+Setup met at +17.3 ps, and the workload drew 123.6 mW (runs/signoff.csv).
 The other checks passed, among them bench, coverage, mutants, equiv, rtl,
 crossings, placement, grid, routing, power, corners, parasitics, sdc,
 constrained and exceptions.

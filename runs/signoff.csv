@@ -13,3 +13,17 @@ gf_chan,setup_slack_ns,0.014389
 gf_chan,synth_cells,57891
 gf_chan,timed_endpoints,32930
 gf_chan,wire_length_um,219095
+gf_rx,bench_re_per_cycle,1.412
+gf_rx,cell_area_um2,6102.66
+gf_rx,core_area_um2,137381
+gf_rx,die_area_um2,139085
+gf_rx,excepted_endpoints,8
+gf_rx,exceptions,7
+gf_rx,hold_slack_ns,-0.481851
+gf_rx,max_delays_ns,0.45
+gf_rx,period_ns,0.9042
+gf_rx,power_mw,123.596
+gf_rx,setup_slack_ns,0.017263
+gf_rx,synth_cells,36582
+gf_rx,timed_endpoints,28190
+gf_rx,wire_length_um,605600

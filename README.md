@@ -13,8 +13,8 @@ Both levels have been taken from RTL to GDS, and both have a whole sign-off run.
 | target | specification | measured | state | run |
 |---|---|---|---|---|
 | sign-off, gf_chan | SIGNOFF PASS | FAIL on electrical (37 pins over 0.32 ns of slew at SS, all on one tie net of 74 loads in u_weight) and slack (hold, worst -40 ps in shift at FF, 24 endpoints; -15.5 ps in func at FF, 2 endpoints) | open | signoff, pass 2 |
-| sign-off, gf_rx | SIGNOFF PASS | FAIL on macros and lvs (views of the first partition pass), electrical (scan_clk without a tree), clocks, slack (shift hold), gatesim and ir; the rest passes | open | signoff, top pass 1 |
-| core_clk setup, slow corner | slack >= 0 at sign-off; -45 ps at placement | gf_chan +14.6 ps at sign-off (pass 1), +15.1 ps in the flow's final report (pass 2); gf_rx +47.6 ps at placement | met in the partition | signoff; 2026-12-22-first-pass |
+| sign-off, gf_rx | SIGNOFF PASS | FAIL on macros, lvs and drc (views of the first partition pass), electrical (scan_clk without a tree), clocks, slack (shift hold), gatesim, ir and levels; setup +17.3 ps; the rest passes | open | signoff, top pass 1 |
+| core_clk setup, slow corner | slack >= 0 at sign-off; -45 ps at placement | gf_chan +14.4 ps, gf_rx +17.3 ps at sign-off (each level alone); gf_rx +47.6 ps at placement | met at each level | signoff; 2026-12-22-first-pass |
 | hold | slack >= 0 in every mode and corner | gf_chan -40 ps worst (shift, FF), 24 endpoints; flat across both levels -65.7 ps (func), -411 ps (shift) | open | signoff, pass 2; make checks |
 | flat timing across the hierarchy | setup >= 0 | core_clk -44.1 ps, 11 endpoints | open | make checks |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 (bench_re_per_cycle) | met | signoff bench, workload |
