@@ -33,7 +33,7 @@ Both levels have been taken from RTL to GDS, and both have a whole sign-off run.
 
 ## Status
 
-Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, the self-checking testbench with mutants and coverage (both in CI), constraints of both modes at both levels, both levels placed at full size within their timing targets (issue of the trial netlist), the partition routed to GDS with a whole sign-off run, the top routed to GDS, and the project's own checks (flat timing, Gray buses, clock tree, utilization, SLVT share, lane latency, scan shift, four-state reset). `make signoff` is written, but it has not yet run end to end from a clean checkout: the figures here come from the same make targets run stage by stage in build/pass1 and build/pass2, and its scan and reset simulations ran on the placed levels only.
+Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, the self-checking testbench with mutants and coverage (both in CI), constraints of both modes at both levels, both levels placed at full size within their timing targets, both levels routed to GDS with a whole sign-off run each, and the project's own checks (flat timing, Gray buses, clock tree, utilization, SLVT share, lane latency, scan shift, four-state reset). `make signoff` is written, but it has not yet run end to end from a clean checkout: the figures here come from the same make targets run stage by stage in build/pass1 and build/pass2, and its scan and reset simulations ran on the placed levels only.
 
 Open, each in signoff/pending: the partition's slew on one tie net and its last hold misses; the top's pass against the current partition views, its scan_clk tree, its shift-mode constraints and hold repair, its static IR drop and its gate simulation (the partition needs an asynchronously asserted reset); the clock insertion targets (core_clk 968 ps through the hierarchy against 595 ps); flat timing across the hierarchy; and the RTL freeze, which waits for the RTL changes that these runs call for (the partition's reset, the rx_state to rx_pop path). The design is not signed off.
 
