@@ -64,7 +64,7 @@ $(chan)/3_place.odb: $(chan)/2_floorplan.odb $(call content,scripts/scan_stitch.
 
 # the flow repairs mode func; hold in mode shift is repaired after it
 $(chan)/4_cts.odb: $(chan)/3_place.odb $(call content,flow/gf_chan/pre_clock.tcl flow/gf_chan/clock.tcl \
-    flow/set_rc.tcl scripts/shift_hold.tcl constraints/gf_chan_shift.sdc)
+    flow/set_rc.tcl scripts/tie_fanout.tcl scripts/shift_hold.tcl constraints/gf_chan_shift.sdc)
 	$(call orfs,gf_chan) do-cts
 	$(call orfs,gf_chan) TCL=$(CURDIR)/scripts/shift_hold.tcl tcl | tee $(FLOW_DIR)/gf_chan/shift_hold.log
 
@@ -118,7 +118,8 @@ $(rx)/2_floorplan.odb: $(rx)/1_synth.odb $(call content,constraints/gf_rx_func.s
 $(rx)/3_place.odb: $(rx)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl)
 	$(call orfs,gf_rx) do-place
 
-$(rx)/4_cts.odb: $(rx)/3_place.odb $(call content,flow/gf_rx/pre_clock.tcl flow/gf_rx/clock.tcl flow/set_rc.tcl)
+$(rx)/4_cts.odb: $(rx)/3_place.odb $(call content,flow/gf_rx/pre_clock.tcl flow/gf_rx/clock.tcl flow/set_rc.tcl \
+    scripts/tie_fanout.tcl)
 	$(call orfs,gf_rx) do-cts
 
 $(rx)/5_1_grt.odb: $(rx)/4_cts.odb

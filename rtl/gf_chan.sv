@@ -121,11 +121,18 @@ module gf_chan
   );
 
   // reset entry register: the top's reset crosses the die, so the partition
-  // takes it into one flop before its own tree
+  // takes it into one flop before its own tree. It asserts with rst_n, so
+  // that the partition is in reset from the first edge whatever state the
+  // flop powers up in, and releases on the edge after rst_n rises, which the
+  // top's reset synchronizer releases on core_clk.
   logic core_rst_n;
 
-  always_ff @(posedge clk) begin
-    core_rst_n <= rst_n;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_rst_n <= 1'b0;
+    end else begin
+      core_rst_n <= 1'b1;
+    end
   end
 
   // chains are stitched after synthesis

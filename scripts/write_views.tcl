@@ -21,7 +21,7 @@ if {[string match *3_place* $::env(VIEW_ODB)]} {
 # counted into every arc
 set ::block_views 1
 set ::clock_tree_built 1
-unset -nocomplain ::env(SCAN_PINS_FREE)
+unset -nocomplain ::env(SCAN_PINS_FREE) ::env(PORT_HOLD_MARGIN)
 read_sdc $::env(GF_SDC_FILE)
 
 # the view describes mode func, in which scan_en holds the chains, so the

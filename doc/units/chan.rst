@@ -42,7 +42,7 @@ Structure
      - root and weight gate
      - two complex multipliers by the conjugate estimate
 
-The inputs cfg_*, cfg_panel and wgt_est_* are taken into entry registers in gf_chan. rx_pop and rx_skip go straight to ``lanes``, which holds their entry registers. Every corr_, nrg_ and wgt_ output is driven by the last register of its unit with no logic after it, and its fields are 0 in every cycle that carries no word. scan_out is tied to 0 until the chains are stitched.
+rst_n, which the top's reset synchronizer releases on core_clk, enters through one register that it clears at once and that rises on the edge after its release, so the partition is in reset from the first edge whatever state that register powers up in. The inputs cfg_*, cfg_panel and wgt_est_* are taken into entry registers in gf_chan. rx_pop and rx_skip go straight to ``lanes``, which holds their entry registers. Every corr_, nrg_ and wgt_ output is driven by the last register of its unit with no logic after it, and its fields are 0 in every cycle that carries no word. scan_out is tied to 0 until the chains are stitched.
 
 Pipeline and latency
 --------------------

@@ -28,7 +28,10 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY          = 0.70
 export POST_GLOBAL_PLACE_TCL  = $(project)/scripts/scan_stitch.tcl
-export HOLD_SLACK_MARGIN      = 10
+# hold margins: the first sign-off run missed func hold by up to 15.5 ps
+# after routing, and port hold by 40.3 ps in shift (constraints/gf_chan_*.sdc)
+export HOLD_SLACK_MARGIN      = 15
+export PORT_HOLD_MARGIN       = 40
 export SETUP_SLACK_MARGIN     = 0
 
 # clock tree

@@ -26,8 +26,15 @@ set mux_out ""
 foreach inst [$block getInsts] {
   if {[string match u_clocks/u_core_clock_mux/* [$inst getName]] && ![string match *buf* [$inst getName]]} {
     foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set mux_out [$iterm getNet]
+      set out_net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $out_net ne "NULL"} {
+        # the mux's last gate drives the root
+        foreach load [$out_net getITerms] {
+          if {![string match u_clocks/u_core_clock_mux/* [[$load getInst] getName]]} {
+            set mux_out $out_net
+            set mux_gate $inst
+          }
+        }
       }
     }
   }
@@ -44,6 +51,19 @@ puts "clock: $divider clocked from [$mux_out getName]"
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(GF_SDC_FILE)
+
+# two buffers, beside the mux and half-way, drive the wire to the divider,
+# which the mux alone drove with 153 ps of slew at the first sign-off run
+# (the divider sat 98 um from the mux in that run)
+set dbu [$block getDbUnitsPerMicron]
+lassign [$mux_gate getLocation] mx my
+lassign [[$block findInst $divider] getLocation] dx dy
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [$mux_out getName]] \
+  -load_pins [get_pins $divider/CLK] -location [list [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]] \
+  -buffer_name divider_clock_buffer -net_name divider_clock
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$divider_clock getNet] getName]] \
+  -load_pins [get_pins $divider/CLK] -location [list [expr {($mx + $dx) / 2.0 / $dbu}] [expr {($my + $dy) / 2.0 / $dbu}]] \
+  -buffer_name divider_clock_repeater -net_name divider_clock_far
 estimate_parasitics -placement
 
 # With both corners loaded, the divided cfg_clk and the forwarded cfg_clk_o

@@ -40,6 +40,12 @@ export PRE_CTS_TCL            = $(level)/pre_clock.tcl
 export POST_CTS_TCL           = $(level)/clock.tcl
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 
+# global routing: slews and loads with a margin, since routed wires took
+# 20 pins in u_detect/u_estimate past the slew limit and one past its load
+# limit at the first sign-off run
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 10
+
 # finish; M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(project)/flow/set_rc.tcl
 

@@ -1,6 +1,7 @@
 # the flow's steps source the platform's parasitics, which estimate clock
 # wires at 51 ohm/um
 source $::env(PROJECT_DIR)/flow/set_rc.tcl
+source $::env(PROJECT_DIR)/scripts/tie_fanout.tcl
 
 # the SRAM clock pins leave their nets during tree synthesis and join the
 # register tree afterwards, because the tree builder puts macros on a tree of
