@@ -28,9 +28,11 @@ export MAX_ROUTING_LAYER = M6
 # placement
 export PLACE_DENSITY          = 0.70
 export POST_GLOBAL_PLACE_TCL  = $(project)/scripts/scan_stitch.tcl
-# hold margins: the first sign-off run missed func hold by up to 15.5 ps
-# after routing, and port hold by 40.3 ps in shift (constraints/gf_chan_*.sdc)
-export HOLD_SLACK_MARGIN      = 15
+# hold margins: the first sign-off run missed port hold by 15.5 ps in func
+# and 40.3 ps in shift after routing (constraints/gf_chan_*.sdc), and one
+# register path by 1.4 ps; a margin of 15 ps took 6,266 hold buffers, and
+# the global route then overflowed
+export HOLD_SLACK_MARGIN      = 12
 export PORT_HOLD_MARGIN       = 40
 export SETUP_SLACK_MARGIN     = 0
 
