@@ -28,10 +28,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the flow repairs port hold against a budget PORT_HOLD_MARGIN ps earlier
-# than sign-off's, since routing moves the reference register's arrival
-# (the first sign-off run missed port hold by 15.5 ps in func and 40.3 ps in
-# shift); sign-off sets no PORT_HOLD_MARGIN and reads 0
+# the flow repairs the hold of the inputs from the top against a budget
+# PORT_HOLD_MARGIN ps earlier than sign-off's, since routing moves the
+# reference register's arrival (the first sign-off run missed wgt_est_data
+# hold by 15.5 ps in func and 40.3 ps in shift); sign-off sets no
+# PORT_HOLD_MARGIN and reads 0
 set port_hold [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? -$::env(PORT_HOLD_MARGIN) : 0}]
 
 # drivers and loads; the partition's timing views are written without the
@@ -47,7 +48,7 @@ foreach lane {0 1} {
   set inputs [get_ports "lane${lane}_valid lane${lane}_sync lane${lane}_data[*]"]
   # the specification's 510 ps plus 20 ps for the top's wire from its lane pins
   set_input_delay {*}$outside -max 530 $inputs
-  set_input_delay {*}$outside -min $port_hold $inputs
+  set_input_delay {*}$outside -min 0 $inputs
 }
 
 # top-facing buses, core_clk
@@ -57,7 +58,7 @@ set top_outputs [get_ports {rx_avail* rx_hdr rx_slot* rx_state* corr_* nrg_* wgt
 set_input_delay {*}$core -max 542.5 $top_inputs
 set_input_delay {*}$core -min $port_hold $top_inputs
 set_output_delay {*}$core -max 542.5 $top_outputs
-set_output_delay {*}$core -min $port_hold $top_outputs
+set_output_delay {*}$core -min 0 $top_outputs
 
 # scan ports, each on the clock of its chain; scan_en holds their paths in
 # this mode, so the budget only completes the port's constraints
@@ -65,9 +66,9 @@ set chain_clocks {0 core_clk 1 core_clk 2 lane0_rclk 3 lane1_rclk}
 foreach {chain clock} $chain_clocks {
   set outside [at_mean_arrival $clock]
   set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$chain\]"]
-  set_input_delay {*}$outside -min $port_hold [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$outside -min $port_hold [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
 }
 
 # lane crossings

@@ -21,10 +21,11 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# the flow repairs port hold against a budget PORT_HOLD_MARGIN ps earlier
-# than sign-off's, since routing moves the reference register's arrival
-# (the first sign-off run missed port hold by 15.5 ps in func and 40.3 ps in
-# shift); sign-off sets no PORT_HOLD_MARGIN and reads 0
+# the flow repairs the hold of the inputs from the top against a budget
+# PORT_HOLD_MARGIN ps earlier than sign-off's, since routing moves the
+# reference register's arrival (the first sign-off run missed wgt_est_data
+# hold by 15.5 ps in func and 40.3 ps in shift); sign-off sets no
+# PORT_HOLD_MARGIN and reads 0
 set port_hold [expr {[info exists ::env(PORT_HOLD_MARGIN)] ? -$::env(PORT_HOLD_MARGIN) : 0}]
 
 # drivers and loads
@@ -39,7 +40,7 @@ set inputs [get_ports {lane0_valid lane0_sync lane0_data* lane1_valid lane1_sync
 set_input_delay {*}$tester -max 4000 $inputs
 set_input_delay {*}$tester -min $port_hold $inputs
 set_output_delay {*}$tester -max 4000 [all_outputs]
-set_output_delay {*}$tester -min $port_hold [all_outputs]
+set_output_delay {*}$tester -min 0 [all_outputs]
 
 # lane crossings
 # In shift mode scan_en selects SI at every scan flop (SDFH: Q follows SI

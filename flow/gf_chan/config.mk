@@ -46,6 +46,9 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # the limit, and SLVT cells back to LVT or RVT where slack allows
 export SLEW_MARGIN           = 20
 export POST_GLOBAL_ROUTE_TCL = $(project)/scripts/eco_vt.tcl
+# more rip-up rounds: the north-west corner, where chan_est meets the cfg_
+# and wgt_est_ pins, overflowed by 148 after 30 in a trial
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 100 -congestion_report_iter_step 10 -verbose
 
 # finish; M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(project)/flow/set_rc.tcl
