@@ -66,7 +66,8 @@ $(chan)/3_place.odb: $(chan)/2_floorplan.odb $(call content,scripts/scan_stitch.
 $(chan)/4_cts.odb: $(chan)/3_place.odb $(call content,flow/gf_chan/pre_clock.tcl flow/gf_chan/clock.tcl \
     flow/set_rc.tcl scripts/tie_fanout.tcl scripts/shift_hold.tcl constraints/gf_chan_shift.sdc)
 	$(call orfs,gf_chan) do-cts
-	$(call orfs,gf_chan) TCL=$(CURDIR)/scripts/shift_hold.tcl tcl | tee $(FLOW_DIR)/gf_chan/shift_hold.log
+	$(call orfs,gf_chan) TCL=$(CURDIR)/scripts/shift_hold.tcl tcl > $(FLOW_DIR)/gf_chan/shift_hold.log 2>&1 \
+	  || { tail -n 40 $(FLOW_DIR)/gf_chan/shift_hold.log; false; }
 
 $(chan)/5_1_grt.odb: $(chan)/4_cts.odb $(call content,scripts/eco_vt.tcl)
 	$(call orfs,gf_chan) do-5_1_grt
@@ -118,9 +119,17 @@ $(rx)/2_floorplan.odb: $(rx)/1_synth.odb $(call content,constraints/gf_rx_func.s
 $(rx)/3_place.odb: $(rx)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl)
 	$(call orfs,gf_rx) do-place
 
+# the cfg_clk/core_clk crossings' hold and shift-mode hold after the tree,
+# one corner a session: with both loaded, cfg_clk takes the slow latency up
+# to its divider at the fast corner too
 $(rx)/4_cts.odb: $(rx)/3_place.odb $(call content,flow/gf_rx/pre_clock.tcl flow/gf_rx/clock.tcl flow/set_rc.tcl \
-    scripts/tie_fanout.tcl)
+    scripts/tie_fanout.tcl flow/gf_rx/crossing_hold.tcl flow/gf_rx/shift_hold.tcl constraints/gf_rx_shift.sdc)
 	$(call orfs,gf_rx) do-cts
+	for step in crossing_hold:fast crossing_hold:slow shift_hold:fast shift_hold:slow; do \
+	  script=$${step%:*}; corner=$${step#*:}; log=$(FLOW_DIR)/gf_rx/$${script}_$$corner.log; \
+	  $(call orfs,gf_rx) TCL=$(CURDIR)/flow/gf_rx/$$script.tcl HOLD_CORNER=$$corner tcl > $$log 2>&1 \
+	    || { tail -n 40 $$log; exit 1; }; \
+	done
 
 $(rx)/5_1_grt.odb: $(rx)/4_cts.odb
 	$(call orfs,gf_rx) do-5_1_grt

@@ -36,8 +36,9 @@ name = "shift"
 sdc = ["constraints/gf_rx_shift.sdc"]
 
 # scan ports carry no functional data, and their functional budgets only
-# complete the constraints; in shift mode the tester has 40% of the 10 ns
-# scan period outside the block on every port
+# complete the constraints; in shift mode the tester drives every input 1 to
+# 4 ns after scan_clk's edge and strobes every output 6 to 8 ns after it,
+# 40% of the 10 ns scan period outside the block
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
@@ -47,8 +48,8 @@ output_ns = [0.0, 0.1]
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns = [1.0, 4.0]
+output_ns = [2.0, 4.0]
 
 # inputs from a mid-size buffer; the decoder and the PHYs sit next to the
 # block, the AXI4-Lite fabric further away

@@ -51,6 +51,7 @@ puts "clock: $divider clocked from [$mux_out getName]"
 # port budgets follow the built tree, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(GF_SDC_FILE)
+estimate_parasitics -placement
 
 # two buffers, beside the mux and half-way, drive the wire to the divider,
 # which the mux alone drove with 153 ps of slew at the first sign-off run
@@ -68,11 +69,16 @@ estimate_parasitics -placement
 
 # With both corners loaded, the divided cfg_clk and the forwarded cfg_clk_o
 # take the slow corner's latency up to the divider at the fast corner too,
-# which shows the AXI4-Lite ports hundreds of ps of hold miss that sign-off,
-# one corner at a time, does not see. Hold repair leaves those ports alone
-# in the flow; sign-off reads the constraints without this.
+# which shows the paths between cfg_clk and core_clk and the AXI4-Lite ports
+# some 300 ps of hold miss that sign-off, one corner at a time, does not see
+# (4,545 hold buffers in a trial). The flow leaves their hold alone here and
+# in later stages, which read the constraints written after this step;
+# flow/gf_rx/crossing_hold.tcl repairs the crossings' hold one corner a
+# session, and sign-off reads the constraints without these lines.
 set_false_path -hold -from [get_ports axi_*]
 set_false_path -hold -to [get_ports axi_*]
+set_false_path -hold -from [get_clocks {cfg_clk cfg_clk_o}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {cfg_clk cfg_clk_o}]
 
 # the tree as built
 report_clock_skew -setup

@@ -31,10 +31,13 @@ export MACRO_ROWS_HALO_Y = 1
 # placement
 export PLACE_DENSITY          = 0.65
 export POST_GLOBAL_PLACE_TCL  = $(project)/scripts/scan_stitch.tcl
-export HOLD_SLACK_MARGIN      = 5
+# the first sign-off run missed func hold at the fast corner by 6.6 ps on
+# scan inputs with a 5 ps margin
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
-# clock tree
+# clock tree; shift-mode hold is repaired after it (flow/gf_rx/shift_hold.tcl)
+export GF_SHIFT_SDC_FILE      = $(project)/constraints/gf_rx_shift.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(level)/pre_clock.tcl
 export POST_CTS_TCL           = $(level)/clock.tcl
