@@ -59,5 +59,6 @@ set_false_path -hold -to [get_pins {u_clocks/u_core_reset_sync/stage*_q*/RESETN}
 # AXI4-Lite slave's requests, capture nothing. In this mode the cfg tree
 # starts at scan_clk without the divider ahead of it and leads the core
 # tree by some 400 ps, so their hold does not apply; setup stays timed at
-# scan_clk, and the chains' SI pins keep their hold.
+# scan_clk, and the chains' SI pins keep their hold. make check-scan-enable
+# shows every flop of u_registers to be a scan flop with SE on scan_en.
 set_false_path -hold -from [get_pins u_axi_slave/*/CLK] -to [get_pins u_registers/*/D]

@@ -31,13 +31,13 @@ inputs     = $(CHECKS_DIR)/inputs.txt
 spef = $(if $(filter none,$(FLAT_PARASITICS)),,$(if $(filter estimate,$(FLAT_PARASITICS)),$(netlists)/$(1)_estimate.spef,$(CHECK_$(2)_SPEF_$(3))))
 
 .PHONY: checks checks-placed checks-fail check-flat-timing check-gray-bus check-clock-tree
-.PHONY: check-utilization check-slvt-share check-lane-latency
+.PHONY: check-utilization check-slvt-share check-lane-latency check-scan-enable check-scan-enable-fails
 
 # every check runs, one timing session at a time, and the target fails at the
 # end if any check failed
 checks:
 	status=0; \
-	for check in flat-timing gray-bus clock-tree utilization slvt-share lane-latency; do \
+	for check in flat-timing gray-bus clock-tree utilization slvt-share lane-latency scan-enable; do \
 	  $(MAKE) --no-print-directory -j1 check-$$check || status=1; \
 	done; \
 	exit $$status
@@ -120,6 +120,26 @@ check-utilization:
 
 check-slvt-share:
 	openroad -python scripts/check_slvt.py $(CHECK_TOP_ODB) $(CHECK_CHAN_ODB)
+
+# the registers whose functional D pins the shift-mode constraints take out
+# of hold: scan flops with SE on the scan_en port (scripts/check_scan_enable.tcl)
+shift_excepted_chan = $(foreach sync,write read overflow ack alive toggle,u_lanes/u_lane*/u_$(sync)_sync/stage1_q*) \
+  u_lanes/u_deskew/*
+shift_excepted_rx = u_registers/*
+
+check-scan-enable:
+	status=0; \
+	SCAN_DB=$(CHECK_CHAN_ODB) SCAN_PATTERNS="$(shift_excepted_chan)" \
+	  openroad -no_init -exit scripts/check_scan_enable.tcl || status=1; \
+	SCAN_DB=$(CHECK_TOP_ODB) SCAN_PATTERNS="$(shift_excepted_rx)" \
+	  openroad -no_init -exit scripts/check_scan_enable.tcl || status=1; \
+	exit $$status
+
+# its bad case: the reset synchronizer's flops, which are no scan flops
+check-scan-enable-fails:
+	@if SCAN_DB=$(CHECK_TOP_ODB) SCAN_PATTERNS="u_clocks/u_core_reset_sync/*" \
+	  openroad -no_init -exit scripts/check_scan_enable.tcl; then \
+	  echo "the check passed a bad case: u_clocks/u_core_reset_sync"; exit 1; fi
 
 # lane latency over the testbench's workload, by a probe bound into every
 # partition; it rests on the RTL alone, so it is kept apart from the layouts

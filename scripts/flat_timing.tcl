@@ -119,7 +119,12 @@ foreach group [sta::path_group_names] {
 # delay and the skew through both levels
 foreach clock [all_clocks] {
   set name [get_name $clock]
-  set pins [all_registers -clock $clock -clock_pins]
+  # the cfg_clk divider is a point of the clock network: it takes core_clk
+  # from the mux, ahead of the tree, and cfg_clk is balanced through it
+  set pins [lmap pin [all_registers -clock $clock -clock_pins] {
+    if {[string match u_clocks/divide_q* [get_full_name $pin]]} continue
+    set pin
+  }]
   if {$mode ne "func" || $clocks ne "propagated" || ![llength $pins]} {
     continue
   }

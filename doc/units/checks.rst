@@ -1,7 +1,7 @@
 Project checks
 ==============
 
-The sign-off command times each level on its own and the top through the partition's timing view, so it never sees a path that runs through both levels, the Gray pointer buses inside the four partition copies, or a clock tree from the top's pin to a partition's register. These targets, and the cell mix and the lane latency, are held by six short checks of the project. ``make checks`` runs all of them, one timing session at a time, and fails at the end if any of them failed. Each check prints its figures against the target and exits non-zero on a miss, on a missing input, or on a line that it cannot read.
+The sign-off command times each level on its own and the top through the partition's timing view, so it never sees a path that runs through both levels, the Gray pointer buses inside the four partition copies, or a clock tree from the top's pin to a partition's register. These targets, and the cell mix and the lane latency, are held by six short checks of the project, and a seventh backs the shift-mode hold exceptions. ``make checks`` runs all of them, one timing session at a time, and fails at the end if any of them failed. Each check prints its figures against the target and exits non-zero on a miss, on a missing input, or on a line that it cannot read.
 
 .. list-table::
    :header-rows: 1
@@ -27,6 +27,9 @@ The sign-off command times each level on its own and the top through the partiti
    * - check-lane-latency
      - a lane word reaches the correlator input within 24 core cycles at eight words of lane-to-lane skew
      - the testbench's workload run with a probe in each partition
+   * - check-scan-enable
+     - every flop whose functional D pin a shift-mode hold exception names is a scan flop with SE on the scan_en port
+     - routed database of each level
 
 Inputs
 ------
@@ -75,7 +78,7 @@ Each partition copy has four buses of POINTER_BITS (6) bits: the write pointer o
 Clock tree
 ----------
 
-For every register and macro clock pin of a clock, the session takes the late and early arrival of the rising edge at that pin, with the top's tree and the partition's own tree in one path. The insertion delay is the largest late arrival. The skew is the spread over all pins of the clock of the arrival midway between early and late, so the 5% derates do not count twice. cfg_clk is counted from the core_clk pin, through the divider. The check fails when the clocks are ideal or when a clock pin of the clock has no arrival.
+For every register and macro clock pin of a clock, the session takes the late and early arrival of the rising edge at that pin, with the top's tree and the partition's own tree in one path. The insertion delay is the largest late arrival. The skew is the spread over all pins of the clock of the arrival midway between early and late, so the 5% derates do not count twice. cfg_clk is counted from the core_clk pin, through the divider. The divider register itself is left out of core_clk's pins: it takes core_clk from the mux ahead of the tree, as a point of the clock network through which cfg_clk is balanced. The check fails when the clocks are ideal or when a clock pin of the clock has no arrival.
 
 Utilization
 -----------
@@ -92,8 +95,17 @@ Lane latency
 
 The top-level testbench sees only the ports, so the check builds the testbench's own workload run with a probe bound into every gf_chan (Verilator). The probe records the time at which each lane clock edge writes a word into its elastic buffer, and finds each position's two words again on the correlator's inputs (``tag_data0`` and ``tag_data1``). The latency of a position is counted from the earlier of its two lane words to the core edge at which the correlator's input registers take them. Because all partitions pop in the same cycle, the largest figure over the partitions is that of the earliest lane of the chip, which in the workload leads the latest by eight words. Positions before each partition's second slot header are left out, since the first header is where the partition joins after reset. The check fails unless the run ends with BENCH PASS and each of the four probes prints a figure with no word left unmatched.
 
-Failing cases
--------------
+Scan enable
+-----------
+
+In mode shift, scan_en is 1 and each scan flop takes SI, so the D pins of the lane crossings' first stages and the deskew registers in gf_chan, and of the register file u_registers at the top, capture nothing, and the shift constraints take their hold out. The check walks each such flop's SE pin back through buffers and fails unless it reaches the scan_en port, unless the flop has an SE pin at all, or when a pattern matches no flop. ``make check-scan-enable-fails`` runs it on the top's reset synchronizer, whose flops have no scan twin, and passes only when the check fails there.
+
+   * - check-lane-latency
+     - a lane word reaches the correlator input within 24 core cycles at eight words of lane-to-lane skew
+     - the testbench's workload run with a probe in each partition
+   * - check-scan-enable
+     - every flop whose functional D pin a shift-mode hold exception names is a scan flop with SE on the scan_en port
+     - routed database of each level
 
 ``make checks-fail`` shows every check failing on a bad input and fails if one of them passes.
 
