@@ -8,6 +8,8 @@ foreach corner {slow fast} {
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(PROJECT_DIR)/flow/set_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# hold with the kit's delay cells as well (flow/gf_chan/clock.tcl)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # shift mode, with the tree built
 set ::clock_tree_built 1

@@ -86,6 +86,12 @@ report_clock_min_period
 report_checks -path_delay min -group_path_count 10 -format end
 report_checks -path_delay min -format full_clock_expanded -digits 1
 
-repair_timing_helper
+repair_timing_helper -setup
+
+# hold with the kit's delay cells, which the platform's list bars (*xp*)
+set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+unset_dont_use $delay_cells
+repair_timing_helper -hold
+set_dont_use $delay_cells
 detailed_placement
 check_placement -verbose

@@ -10,6 +10,8 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(RESULTS_DIR)/4_cts.odb
 source $::env(PROJECT_DIR)/flow/set_rc.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+# hold with the kit's delay cells as well (flow/gf_rx/clock.tcl)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 set ::clock_tree_built 1
 read_sdc $::env(GF_SDC_FILE)
