@@ -121,11 +121,13 @@ $(rx)/3_place.odb: $(rx)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl)
 
 # the cfg_clk/core_clk crossings' hold and shift-mode hold after the tree,
 # one corner a session: with both loaded, cfg_clk takes the slow latency up
-# to its divider at the fast corner too
+# to its divider at the fast corner too; the slow shift session first
+# balances the cfg tree in shift (flow/gf_rx/shift_balance.tcl)
 $(rx)/4_cts.odb: $(rx)/3_place.odb $(call content,flow/gf_rx/pre_clock.tcl flow/gf_rx/clock.tcl flow/set_rc.tcl \
-    scripts/tie_fanout.tcl flow/gf_rx/crossing_hold.tcl flow/gf_rx/shift_hold.tcl constraints/gf_rx_shift.sdc)
+    scripts/tie_fanout.tcl flow/gf_rx/crossing_hold.tcl flow/gf_rx/shift_hold.tcl flow/gf_rx/shift_balance.tcl \
+    constraints/gf_rx_shift.sdc)
 	$(call orfs,gf_rx) do-cts
-	for step in crossing_hold:fast crossing_hold:slow shift_hold:fast shift_hold:slow; do \
+	for step in crossing_hold:fast crossing_hold:slow shift_hold:slow shift_hold:fast; do \
 	  script=$${step%:*}; corner=$${step#*:}; log=$(FLOW_DIR)/gf_rx/$${script}_$$corner.log; \
 	  $(call orfs,gf_rx) TCL=$(CURDIR)/flow/gf_rx/$$script.tcl HOLD_CORNER=$$corner tcl > $$log 2>&1 \
 	    || { tail -n 40 $$log; exit 1; }; \

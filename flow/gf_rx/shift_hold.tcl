@@ -18,6 +18,9 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set ::clock_tree_built 1
 read_sdc $::env(GF_SHIFT_SDC_FILE)
 estimate_parasitics -placement
+if {$corner eq "slow"} {
+  source $::env(PROJECT_DIR)/flow/gf_rx/shift_balance.tcl
+}
 report_worst_slack -min
 report_tns -min
 set cells [llength [[ord::get_db_block] getInsts]]
