@@ -15,11 +15,13 @@ if {$built} {
   set_propagated_clock [all_clocks]
 }
 
-# functional mode holds the test inputs at 0; the flow leaves scan_en free
-# so that the shift paths get their hold repair at the functional clocks too
-set_case_analysis 0 [get_ports scan_mode]
+# functional mode holds the test inputs at 0. The flow leaves scan_en free
+# so that the shift paths get their hold repair at the functional clocks
+# too, and scan_mode, since neither port buffering nor repair touches a net
+# under case analysis (16 pins of the lane clock muxes and reset
+# synchronizers at 0.39 ns of slew in the second sign-off run)
 if {![info exists ::env(SCAN_PINS_FREE)]} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
 }
 
 # variation

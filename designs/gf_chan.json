@@ -50,7 +50,7 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
   "bench": {
     "top": "gf_rx_tb",
