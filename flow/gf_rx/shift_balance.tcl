@@ -67,7 +67,7 @@ set added 0
 while {$cfg_mean < $core_mean - 60 && $added < 24} {
   set net [get_nets -of_objects [get_pins $scan_pin]]
   insert_buffer -buffer_cell $delay_cell -net $net -load_pins [get_pins $scan_pin] \
-    -buffer_name shift_balance -net_name shift_balance
+    -buffer_name shift_balance -net_name shift_balance_net
   incr added
   estimate_parasitics -placement
   set cfg_mean [mean_arrival u_axi_slave/*/CLK]
