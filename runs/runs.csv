@@ -15,3 +15,10 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-22,gf_chan,route (pass 1),2026-12-22-first-pass.rst,,,,83.7 x 165.4,,+15.8,,,0,,,0,flow's final report; sign-off FAIL on gatesim slack electrical
 2026-12-22,gf_chan,sign-off (pass 2),2026-12-22-first-pass.rst,57891,,8608,83.7 x 165.4,,+14.4,,,,-40.3,,0,FAIL on slack (hold) and electrical (one tie net); IR 0.23%; 11.2 mW; SLVT 24.0% at global route
 2026-12-22,gf_rx,route (pass 1),2026-12-22-first-pass.rst,,,,,,+0.3,,,0,,0,0,flow's final report; built against the partition views of pass 1
+2026-12-23,gf_chan,global route (trial 1),2026-12-23-second-pass.rst,,,,83.7 x 165.5,,,,,,,504,,one tie a load (4960 ties) and a 15 ps hold margin; 6266 hold buffers; overflow in the north-west corner
+2026-12-23,gf_chan,global route (trial 2),2026-12-23-second-pass.rst,,,,83.7 x 165.5,,,,,,,148,,ties in groups of eight; 12 ps hold margin; 4617 hold buffers
+2026-12-23,gf_chan,global route (trial 3),2026-12-23-second-pass.rst,,,,83.7 x 165.5,,,,,,,190,,port hold margin on the inputs from the top alone; 4196 hold buffers
+2026-12-23,gf_chan,route (pass 3),2026-12-23-second-pass.rst,,,,83.7 x 165.5,,+25.4,,,0,,0,0,hold with the kit's delay cells; flow's final report
+2026-12-23,gf_chan,sign-off (pass 3),2026-12-23-second-pass.rst,57893,8217,8631,83.7 x 165.5,,+24.5,,,,-1.2,,0,FAIL on rtl (reset flag in the design description) electrical (scan_mode net 0.414 ns) and slack (one hold endpoint); IR 0.13%; 11.0 mW
+2026-12-23,gf_rx,route (pass 2),2026-12-23-second-pass.rst,42387,,,527.3 x 263.8,53,-51.2,,,-456,,0,0,flow's final report (both corners loaded); against the partition views of pass 3
+2026-12-23,gf_rx,sign-off (pass 2),2026-12-23-second-pass.rst,36582,,5950,527.3 x 263.8,,-51.2,,,,-4.6,,0,FAIL on slack electrical clocks parasitics levels; netlist checks stopped on a cell and a net named alike; drc lvs macros clean

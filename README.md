@@ -8,34 +8,34 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Both levels have been taken from RTL to GDS, and both have a whole sign-off run. Neither level is signed off. The partition figures come from its second pass (`build/pass2/flow`, commit 352268e) and its sign-off run (runs/signoff.csv). The top's figures come from its first routed pass (`build/pass1/flow`, commits e86fa55 and c7b7676 of its floorplan and clock scripts), which was built against the partition views of the first pass and judged with the second; the own checks ran on those two databases. Run records are in runs/, the figures in runs/2026-12-22-first-pass.rst.
+Both levels were built from a clean checkout of commit 7a195c5 into an empty build folder, the partition to GDS and its views, then the top against those views, and each has a whole sign-off run in both modes (runs/2026-12-23-second-pass.rst, runs/signoff.csv, runs/runs.csv). Neither level is signed off. Two later commits fix what that run found (55832de, 79d2d76) and are not yet in a built layout. The top's run read the final netlist wrongly on one naming fault (a delay cell and its net named alike), so its netlist-based checks were run again on a copy of the same database with those seven nets renamed; those rows say so.
 
 | target | specification | measured | state | run |
 |---|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | FAIL on electrical (37 pins over 0.32 ns of slew at SS, all on one tie net of 74 loads in u_weight) and slack (hold, worst -40 ps in shift at FF, 24 endpoints; -15.5 ps in func at FF, 2 endpoints) | open | signoff, pass 2 |
-| sign-off, gf_rx | SIGNOFF PASS | FAIL on macros, lvs and drc (views of the first partition pass), electrical (scan_clk without a tree), clocks, slack (shift hold), gatesim, ir and levels; setup +17.3 ps; the rest passes | open | signoff, top pass 1 |
-| core_clk setup, slow corner | slack >= 0 at sign-off; -45 ps at placement | gf_chan +14.4 ps, gf_rx +17.3 ps at sign-off (each level alone); gf_rx +47.6 ps at placement | met at each level | signoff; 2026-12-22-first-pass |
-| hold | slack >= 0 in every mode and corner | gf_chan -40 ps worst (shift, FF), 24 endpoints; flat across both levels -65.7 ps (func), -411 ps (shift) | open | signoff, pass 2; make checks |
-| flat timing across the hierarchy | setup >= 0 | core_clk -44.1 ps, 11 endpoints | open | make checks |
+| sign-off, gf_chan | SIGNOFF PASS | FAIL on electrical (16 pins of the scan_mode net at 0.414 ns of slew, limit 0.32), slack (one hold endpoint, -1.2 ps in shift at FF) and rtl (the design description called rst_n synchronous); 24 checks pass, among them drc, lvs, routing, gatesim, ir, power, crossings, equiv | open | signoff, second pass |
+| sign-off, gf_rx | SIGNOFF PASS | FAIL on parasitics, electrical, slack, clocks and levels; rtl, structure, crossings, equiv, power, ir and gatesim could not read the netlist (see above); macros and lvs pass on the layout (the run flags only their stale rows from the first pass, now removed); routing, placement, grid, sdc, constrained, exceptions, corners, bench, coverage and mutants pass; drc clean (the kit's deck on 287 of the 1,431 windows) | open | signoff, second pass |
+| core_clk setup, slow corner | slack >= 0 at sign-off; -45 ps at placement | gf_chan +24.5 ps; gf_rx -51.2 ps (33 endpoints, correlation-store select to SRAM write data) | partition met, top open | signoff, second pass |
+| hold | slack >= 0 in every mode and corner | gf_chan -1.2 ps (shift, FF, 1 endpoint); gf_rx -4.6 ps (func and shift, FF, 1 endpoint) | open | signoff, second pass |
+| flat timing across the hierarchy | setup and hold >= 0 | func slow core_clk setup -404.8 ps (38 endpoints: the partitions' scan inputs, whose shift hold repair put up to 1 ns of delay cells on the way to the first chain flop), hold -15.7 ps; func fast hold -24.1 ps; shift hold -252.2 ps (slow), -173.7 ps (fast); 2,963 top drivers without parasitics (unconnected ports) | open | make checks, second pass |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 (bench_re_per_cycle) | met | signoff bench, workload |
-| lane latency | <= 24 core cycles at 8 words of skew | 21.59 cycles measured by the probe of `make check-lane-latency`; 22.9 by count at a slot header | met | make checks, doc/units/lanes.rst |
-| testbench, coverage, mutants | bench passes; 90% lines and branches; 85% and 70% of mutants | gf_rx 98.0% lines, 96.9% branches; gf_chan 97.0%, 95.1%; mutants 90% and 75% (gf_chan) | met | signoff bench, coverage, mutants |
-| cells | 26,000 a partition, 16,500 at the top, 120,500 in all (planned) | 57,900 and 36,600 after synthesis at HYPOTHESES = 4 | planned size corrected in the plan | 2026-12-22-synth |
+| lane latency | <= 24 core cycles at 8 words of skew | 21.59 cycles | met | make checks, second pass |
+| testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | pass at both levels | met | signoff bench, coverage, mutants |
+| cells | 26,000 a partition, 16,500 at the top, 120,500 in all (planned) | 57,893 and 36,596 after synthesis at HYPOTHESES = 4 (268,168); 59,741 and 42,387 routed | planned size corrected in the plan | runs.csv |
 | SRAM macros | 14 at HYPOTHESES = 8 | 10 (HYPOTHESES = 4) | follows HYPOTHESES | 2026-12-22-synth |
-| starting utilization | 58% partition, 52% top | 58.1%, 52.0% | met | check_floorplan |
-| SLVT share | <= 25% of cells | gf_chan 23.0%, gf_rx 13.1%, chip 21.5% (47.1% in the partition before the swap) | met | make checks |
-| static IR drop | <= 0.5% partition, <= 2.5% top | gf_chan 0.23% (11.2 mW workload power); gf_rx 6.88% VDD, 3.80% VSS | partition met, top open | signoff |
-| clock insertion and skew | core_clk <= 595 ps, cfg_clk <= 714 ps, skew <= 100 ps through the hierarchy; lanes <= 350 ps, skew <= 80 ps | core_clk 968 ps, skew 460 ps; cfg_clk 985 ps; lanes 158 to 164 ps, skew at most 5.8 ps | core_clk and cfg_clk open; lanes met | make checks |
-| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 175.9 ps, spread at most 43.5 ps in all four partitions | met | make checks |
-| scan | every chain shifts a pattern end to end | 23 chains (4 a partition, 3 at the top) pass on the placed levels | met at placement | make scan-sim |
-| reset | no control output unknown after reset | passes on the RTL and the synthesized netlists, the netlist run with the divider register preset | met with the preset noted | make reset-sim |
-| DRC, LVS, routing | clean | gf_chan clean (kit deck on 36 of 153 windows, LVS by tracing); gf_rx routing clean, 8 shorts into u_chan0 from the view mismatch | partition met | signoff |
+| starting utilization | 58% partition, 52% top | 58.4%, 52.0% | met | make checks, second pass |
+| SLVT share | <= 25% of cells | gf_chan 23.0%, gf_rx 13.9%, chip 21.6% | met | make checks, second pass |
+| static IR drop | <= 0.5% partition, <= 2.5% top | gf_chan 0.12% VDD, 0.13% VSS (11.0 mW); gf_rx being measured on the renamed copy (the run's own ir check could not read the netlist) | partition met, top open | signoff |
+| clock insertion and skew | core_clk <= 595 ps, cfg_clk <= 714 ps, skew <= 100 ps through the hierarchy; lanes <= 350 ps, skew <= 80 ps | core_clk 1,013.7 ps, skew 235.9 ps; cfg_clk 936.7 ps, skew 24.0 ps; lanes 155 to 158 ps, skew at most 7.9 ps | core_clk and cfg_clk open; lanes met | make checks, second pass |
+| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 189.8 ps, spread at most 70.0 ps in all four partitions | met | make checks, second pass |
+| scan | every chain shifts a pattern end to end | the partition's 4 chains and the top's 19 (16 through the partitions, 3 of its own) shift end to end on the routed netlists, the top's from the renamed copy | met | make scan-sim, second pass |
+| reset | no control output unknown after reset | passes on the RTL and the routed netlists, with the divider register preset | met with the preset noted | make reset-sim, second pass |
+| DRC, LVS, routing | clean | gf_chan clean (LVS by tracing, the kit has no deck); gf_rx DRC (287 of 1,431 windows), LVS and routing clean | met | signoff, second pass |
 
 ## Status
 
-Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, the self-checking testbench with mutants and coverage (both in CI), constraints of both modes at both levels, both levels placed at full size within their timing targets, both levels routed to GDS with a whole sign-off run each, and the project's own checks (flat timing, Gray buses, clock tree, utilization, SLVT share, lane latency, scan shift, four-state reset). `make signoff` is written, but it has not yet run end to end from a clean checkout: the figures here come from the same make targets run stage by stage in build/pass1 and build/pass2, and its scan and reset simulations ran on the placed levels only.
+Closed: the specification and review table, the reference model, the Murphi models of the lane protocol, the full RTL at HYPOTHESES = 4, now frozen (doc/plan.rst, RTL freeze), the self-checking testbench with mutants and coverage (both in CI), constraints of both modes at both levels, both levels placed at full size, both routed to GDS from a clean checkout with a whole sign-off run each in both modes, and the project's own checks (flat timing, Gray buses, clock tree, utilization, SLVT share, lane latency, scan enable behind the shift exceptions, scan shift, four-state reset), each with its failing case. `make signoff` ran as its parts, in separate invocations so that the partition's sign-off ran beside the top's flow (runs/2026-12-23-second-pass.rst).
 
-Open, each in signoff/pending: the partition's slew on one tie net and its last hold misses; the top's pass against the current partition views, its scan_clk tree, its shift-mode constraints and hold repair, its static IR drop and its gate simulation (the partition needs an asynchronously asserted reset); the clock insertion targets (core_clk 968 ps through the hierarchy against 595 ps); flat timing across the hierarchy; and the RTL freeze, which waits for the RTL changes that these runs call for (the partition's reset, the rx_state to rx_pop path). The design is not signed off.
+Open, each in signoff/pending with its figure: the partition's scan_mode slew and its last hold endpoint; the top's setup at the correlation SRAMs' write data, its clock-pin slew where the correlation SRAMs hang on far register leaves, one clock gate's input slew, its port skew and its naming fault; flat timing across the hierarchy (the partitions' scan inputs in mode func, shift-mode hold through both levels); and the clock insertion targets (core_clk 1,013.7 ps through the hierarchy against 595 ps), which need a shallower gated tree in the partition and a trunk at the top. The design is not signed off.
 
 ## Use
 
