@@ -104,8 +104,9 @@ rest of the run, the seven nets were renamed in a copy of 6_final.odb
 (``$net rename`` on each net named u_clocks/u_cfg_clock_mux/shift_balance<n>,
 nothing else changed) and ``signoff run ... --only
 rtl,structure,crossings,equiv,power,ir,gatesim,parasitics`` ran on it
-without --record: rtl, structure, crossings, equiv, power and parasitics
-pass; gatesim passes the 8 runs from the all-zero state and fails the 8 from
+without --record: rtl, structure, crossings, equiv, power, parasitics and
+ir pass (static drop 1.54% on VDD and 1.58% on VSS at 122.65 mW, against
+6.88% and 3.80% with the first pass's grid); gatesim passes the 8 runs from the all-zero state and fails the 8 from
 seed 2, all at time 0::
 
   [0] %Error: corr_bank.sv:322: Assertion failed in gf_rx_tb.dut.u_u_chan3.u_corr_bank:
@@ -113,7 +114,6 @@ seed 2, all at time 0::
 
 The assertion sees random register state on a clock edge before the first
 reset, so the partition's asynchronous reset entry did not cure this miss.
-IR on the copy: see the table below.
 
 Own checks
 ----------

@@ -24,7 +24,7 @@ Both levels were built from a clean checkout of commit 7a195c5 into an empty bui
 | SRAM macros | 14 at HYPOTHESES = 8 | 10 (HYPOTHESES = 4) | follows HYPOTHESES | 2026-12-22-synth |
 | starting utilization | 58% partition, 52% top | 58.4%, 52.0% | met | make checks, second pass |
 | SLVT share | <= 25% of cells | gf_chan 23.0%, gf_rx 13.9%, chip 21.6% | met | make checks, second pass |
-| static IR drop | <= 0.5% partition, <= 2.5% top | gf_chan 0.12% VDD, 0.13% VSS (11.0 mW); gf_rx being measured on the renamed copy (the run's own ir check could not read the netlist) | partition met, top open | signoff |
+| static IR drop | <= 0.5% partition, <= 2.5% top | gf_chan 0.12% VDD, 0.13% VSS (11.0 mW); gf_rx 1.54% VDD, 1.58% VSS (122.7 mW) on the renamed copy, where ir passes; the recorded run's ir check could not read the netlist | met on the copy; top's recorded run open | signoff, second pass |
 | clock insertion and skew | core_clk <= 595 ps, cfg_clk <= 714 ps, skew <= 100 ps through the hierarchy; lanes <= 350 ps, skew <= 80 ps | core_clk 1,013.7 ps, skew 235.9 ps; cfg_clk 936.7 ps, skew 24.0 ps; lanes 155 to 158 ps, skew at most 7.9 ps | core_clk and cfg_clk open; lanes met | make checks, second pass |
 | Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 189.8 ps, spread at most 70.0 ps in all four partitions | met | make checks, second pass |
 | scan | every chain shifts a pattern end to end | the partition's 4 chains and the top's 19 (16 through the partitions, 3 of its own) shift end to end on the routed netlists, the top's from the renamed copy | met | make scan-sim, second pass |
