@@ -128,11 +128,13 @@ check-slvt-share:
 shift_excepted_chan = $(foreach sync,write read overflow ack alive toggle,u_lanes/u_lane*/u_$(sync)_sync/stage1_q*) \
   u_lanes/u_deskew/*
 shift_excepted_rx = u_registers/*
+# the inputs whose paths the partition's shift constraints take out of hold
+shift_excepted_chan_inputs = lane0_valid lane0_sync lane0_data* lane1_valid lane1_sync lane1_data* rx_pop rx_skip wgt_est_* cfg_*
 
 check-scan-enable:
 	status=0; \
 	SCAN_DB=$(CHECK_CHAN_ODB) SCAN_PATTERNS="$(shift_excepted_chan)" SCAN_LOCKUPS="scan_lockup_*" \
-	  openroad -no_init -exit scripts/check_scan_enable.tcl || status=1; \
+	  SCAN_INPUTS="$(shift_excepted_chan_inputs)" openroad -no_init -exit scripts/check_scan_enable.tcl || status=1; \
 	SCAN_DB=$(CHECK_TOP_ODB) SCAN_PATTERNS="$(shift_excepted_rx)" \
 	  openroad -no_init -exit scripts/check_scan_enable.tcl || status=1; \
 	exit $$status
@@ -150,6 +152,14 @@ check-scan-enable-fails:
 	  openroad -no_init -exit scripts/check_scan_enable.tcl > $(CHECKS_DIR)/cases/scan_enable_lockup.log; then \
 	  echo "the check passed a bad case: scan_enable_bad.tcl"; exit 1; fi
 	grep "FAIL scan_lockup_0: .* has SE from scan_bad_tie" $(CHECKS_DIR)/cases/scan_enable_lockup.log
+	@if SCAN_DB=$(CHECK_CHAN_ODB) SCAN_PATTERNS="" SCAN_INPUTS="rst_n" \
+	  openroad -no_init -exit scripts/check_scan_enable.tcl > $(CHECKS_DIR)/cases/scan_enable_inputs.log; then \
+	  echo "the check passed a bad case: rst_n, which reaches reset pins"; exit 1; fi
+	grep "FAIL input rst_n: reaches .*/RESETN" $(CHECKS_DIR)/cases/scan_enable_inputs.log
+	@if SCAN_DB=$(CHECKS_DIR)/cases/scan_enable_bad.odb SCAN_PATTERNS="" SCAN_INPUTS="cfg_*" \
+	  openroad -no_init -exit scripts/check_scan_enable.tcl > $(CHECKS_DIR)/cases/scan_enable_cfg.log; then \
+	  echo "the check passed a bad case: a cfg_* input into a flop whose SE is tied low"; exit 1; fi
+	grep "FAIL input cfg_.*/D has SE from scan_bad_tie" $(CHECKS_DIR)/cases/scan_enable_cfg.log
 
 # lane latency over the testbench's workload, by a probe bound into every
 # partition; it rests on the RTL alone, so it is kept apart from the layouts
@@ -204,7 +214,7 @@ checks-fail:
 	@if $(check_floorplan) gf_chan tests/cases/utilization_bad.mk $(dir $(CHECK_CHAN_ODB))1_synth.odb \
 	    $(CHECK_CHAN_ODB) utilization > $(cases)/utilization.log 2>&1; then \
 	  $(call refused,utilization_bad.mk); fi
-	grep "FAIL flow utilization: CORE_UTILIZATION 65" $(cases)/utilization.log
+	grep "FAIL flow utilization: GF_START_UTILIZATION 65" $(cases)/utilization.log
 	GOOD_ODB=$(CHECK_TOP_ODB) BAD_ODB=$(cases)/slvt_bad.odb \
 	  openroad -exit -no_init tests/cases/slvt_bad.tcl > $(cases)/slvt_bad_odb.log 2>&1
 	@if openroad -python scripts/check_slvt.py $(cases)/slvt_bad.odb $(CHECK_CHAN_ODB) > $(cases)/slvt.log 2>&1; then \

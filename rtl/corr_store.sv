@@ -36,6 +36,7 @@ module corr_store
   logic [HYPOTHESES-1:0][3:0]  select_q;
   logic [HYPOTHESES-1:0]       write_q;
   logic [3:0][7:0]             address_q;
+  logic [HYPOTHESES-1:0][63:0] write_data_next;
   logic [HYPOTHESES-1:0][63:0] write_data_q;
 
   // crossbar select, registered one cycle ahead of the macro pins
@@ -69,17 +70,25 @@ module corr_store
 
   // The write word is selected ahead of a register for each macro, so that
   // the register and the leaf that clocks the SRAM can sit at the macro pins.
-  always_ff @(posedge clk) begin
+  // The selection is combinational of its own, which the four-state reset
+  // simulation's simulator can elaborate.
+  always_comb begin
     for (int m = 0; m < HYPOTHESES; m++) begin
+      logic [3:0]  partitions;
       logic [63:0] selected;
+      partitions = select_next[m];
       selected = '0;
       for (int p = 0; p < 4; p++) begin
-        if (select_next[m][p]) begin
+        if (partitions[p]) begin
           selected = selected | write_data[p];
         end
       end
-      write_data_q[m] <= selected;
+      write_data_next[m] = selected;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    write_data_q <= write_data_next;
   end
 
 `ifndef SYNTHESIS

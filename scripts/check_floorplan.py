@@ -89,8 +89,11 @@ def check_outline(level, config, synth_block, block):
 
     check("flow routing layers", config.get("MAX_ROUTING_LAYER") == target["top_layer"],
           f"MAX_ROUTING_LAYER {config.get('MAX_ROUTING_LAYER')}, target {target['top_layer']}")
-    wanted = float(config.get("CORE_UTILIZATION", "nan"))
-    check("flow utilization", wanted == target["utilization"], f"CORE_UTILIZATION {wanted}")
+    # the partition's outline is fixed, and GF_START_UTILIZATION names the
+    # utilization that it was derived at; the top sizes from CORE_UTILIZATION
+    key = "GF_START_UTILIZATION" if "GF_START_UTILIZATION" in config else "CORE_UTILIZATION"
+    wanted = float(config.get(key, "nan"))
+    check("flow utilization", wanted == target["utilization"], f"{key} {wanted}")
 
 
 def check_pin_layers(level, db, block):

@@ -15,10 +15,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
-# floorplan
-export CORE_UTILIZATION  = 58
-export CORE_ASPECT_RATIO = 2
-export CORE_MARGIN       = 1
+# floorplan: the outline frozen with the RTL (doc/plan.rst, RTL freeze), a
+# 1:2 die of 83.700 x 165.510 um (1,550 sites, 613 rows; 13,853 um2 against
+# the specification's 13,860) whose core started at 58% of the synthesized
+# cell area. A core sized from the utilization follows every later change of
+# the netlist: the closing run's 117 cells more gave 13,875 um2, and the top,
+# whose width the partition row sets, 139,341 um2 against 139,100.
+export GF_START_UTILIZATION = 58
+export DIE_AREA          = 0 0 83.700 165.510
+export CORE_AREA         = 1.026 1.080 82.674 164.430
 export FOOTPRINT_TCL     = $(level)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(project)/scripts/scan_swap.tcl
 export PDN_TCL           = $(level)/pdn.tcl

@@ -101,6 +101,14 @@ foreach net $gate_nets {
     -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name clock_gates_buffer
 }
 
+# The core_clk port met the clock mux and its clone with no buffer between
+# (sign-off's port_buffers in the closing run): one buffer beside the mux
+# takes the port and drives both.
+set port_net [[$block findBTerm core_clk] getNet]
+lassign [$root getLocation] x y
+insert_buffer -net [get_nets [$port_net getName]] -buffer_cell BUFx12_ASAP7_75t_L \
+  -location [list [expr {$x / 1000.0}] [expr {($y + 270) / 1000.0}]] -buffer_name core_clk_port_buffer
+
 # trees on the register nets alone
 set ::clock_leaf_nets {}
 foreach pin [all_registers -clock_pins] {

@@ -17,7 +17,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(views)/gf_chan
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(views)/gf_chan_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(views)/gf_chan_typical.lib
 
-# floorplan; the script sizes the core from CORE_UTILIZATION and the macros
+# floorplan: the die frozen with the RTL (doc/plan.rst, RTL freeze), 527.256
+# um wide (2,441 columns of 4 sites) and half as high on the row grid,
+# 527.256 x 263.790 um (139,085 um2 against the specification's 139,100);
+# the script stops if the partition row and the accumulator stacks need
+# more. CORE_UTILIZATION, the starting utilization that the outline was
+# derived at, sizes only the flow's first outline, which the script replaces.
+export GF_DIE_WIDTH      = 527.256
 export CORE_UTILIZATION  = 52
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN       = 2

@@ -53,12 +53,20 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
-set width [expr {sqrt(2 * $area / ($::env(CORE_UTILIZATION) / 100.0))}]
-set width [expr {max($width, $row_width + 2 * $side_width + 2 * $margin)}]
-set width [expr {max($width, 2 * ($lane_strip + $partition_height + $correlation_height + $logic_strip + 2 * $margin))}]
+set needed [expr {max($row_width + 2 * $side_width + 2 * $margin,
+  2 * ($lane_strip + $partition_height + $correlation_height + $logic_strip + 2 * $margin))}]
 set site_width 0.054
 set row_height 0.27
-set width [expr {ceil($width / 4 / $site_width) * 4 * $site_width}]
+if {[info exists ::env(GF_DIE_WIDTH)]} {
+  # the outline frozen with the RTL; the macros must fit it
+  set width $::env(GF_DIE_WIDTH)
+  if {$needed > $width} {
+    error [format "floorplan: the macros need a die %.3f um wide, more than GF_DIE_WIDTH %.3f" $needed $width]
+  }
+} else {
+  set width [expr {max($needed, sqrt(2 * $area / ($::env(CORE_UTILIZATION) / 100.0)))}]
+  set width [expr {ceil($width / 4 / $site_width) * 4 * $site_width}]
+}
 set height [expr {ceil($width / 2 / $row_height) * $row_height}]
 set core_margin [list [expr {20 * $site_width}] [expr {4 * $row_height}]]
 initialize_floorplan -site $::env(PLACE_SITE) \
