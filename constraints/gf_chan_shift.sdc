@@ -46,15 +46,6 @@ set_input_delay {*}$tester -min $port_hold $inputs
 set_output_delay {*}$tester -max 4000 [all_outputs]
 set_output_delay {*}$tester -min 0 [all_outputs]
 
-# functional inputs: in shift mode scan_en holds SE at 1 at every scan flop,
-# so the D pins that these inputs reach capture nothing, and their hold does
-# not apply; setup stays timed. Every register pin in their cones is the D
-# pin of a scan flop with SE on scan_en (make check-scan-enable, which fails
-# on rst_n). The flow's shift hold repair, which sees no functional setup,
-# otherwise put three HB4 delay cells on each wgt_est_data input, and the
-# closing run missed func setup by 335 ps there.
-set_false_path -hold -from [get_ports {lane0_valid lane0_sync lane0_data* lane1_valid lane1_sync lane1_data* rx_pop rx_skip wgt_est_* cfg_*}]
-
 # lane crossings
 # In shift mode scan_en selects SI at every scan flop (SDFH: Q follows SI
 # while SE is 1), so a crossing's D pin captures nothing, and the lane

@@ -128,13 +128,11 @@ check-slvt-share:
 shift_excepted_chan = $(foreach sync,write read overflow ack alive toggle,u_lanes/u_lane*/u_$(sync)_sync/stage1_q*) \
   u_lanes/u_deskew/*
 shift_excepted_rx = u_registers/*
-# the inputs whose paths the partition's shift constraints take out of hold
-shift_excepted_chan_inputs = lane0_valid lane0_sync lane0_data* lane1_valid lane1_sync lane1_data* rx_pop rx_skip wgt_est_* cfg_*
 
 check-scan-enable:
 	status=0; \
 	SCAN_DB=$(CHECK_CHAN_ODB) SCAN_PATTERNS="$(shift_excepted_chan)" SCAN_LOCKUPS="scan_lockup_*" \
-	  SCAN_INPUTS="$(shift_excepted_chan_inputs)" openroad -no_init -exit scripts/check_scan_enable.tcl || status=1; \
+	  openroad -no_init -exit scripts/check_scan_enable.tcl || status=1; \
 	SCAN_DB=$(CHECK_TOP_ODB) SCAN_PATTERNS="$(shift_excepted_rx)" \
 	  openroad -no_init -exit scripts/check_scan_enable.tcl || status=1; \
 	exit $$status
@@ -152,14 +150,6 @@ check-scan-enable-fails:
 	  openroad -no_init -exit scripts/check_scan_enable.tcl > $(CHECKS_DIR)/cases/scan_enable_lockup.log; then \
 	  echo "the check passed a bad case: scan_enable_bad.tcl"; exit 1; fi
 	grep "FAIL scan_lockup_0: .* has SE from scan_bad_tie" $(CHECKS_DIR)/cases/scan_enable_lockup.log
-	@if SCAN_DB=$(CHECK_CHAN_ODB) SCAN_PATTERNS="" SCAN_INPUTS="rst_n" \
-	  openroad -no_init -exit scripts/check_scan_enable.tcl > $(CHECKS_DIR)/cases/scan_enable_inputs.log; then \
-	  echo "the check passed a bad case: rst_n, which reaches reset pins"; exit 1; fi
-	grep "FAIL input rst_n: reaches .*/RESETN" $(CHECKS_DIR)/cases/scan_enable_inputs.log
-	@if SCAN_DB=$(CHECKS_DIR)/cases/scan_enable_bad.odb SCAN_PATTERNS="" SCAN_INPUTS="cfg_*" \
-	  openroad -no_init -exit scripts/check_scan_enable.tcl > $(CHECKS_DIR)/cases/scan_enable_cfg.log; then \
-	  echo "the check passed a bad case: a cfg_* input into a flop whose SE is tied low"; exit 1; fi
-	grep "FAIL input cfg_.*/D has SE from scan_bad_tie" $(CHECKS_DIR)/cases/scan_enable_cfg.log
 
 # lane latency over the testbench's workload, by a probe bound into every
 # partition; it rests on the RTL alone, so it is kept apart from the layouts

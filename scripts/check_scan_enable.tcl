@@ -6,13 +6,6 @@
 #   SCAN_DB        routed database of the level
 #   SCAN_PATTERNS  instance name patterns, each to match at least one flop
 #   SCAN_LOCKUPS   instance name pattern of the chain heads' lockup latches
-#   SCAN_INPUTS    input port patterns whose paths the shift constraints take
-#                  out of hold: every register pin in each port's fan-out
-#                  cone must be the D pin of a scan flop with SE from
-#                  scan_en, or the enable of a clock gate whose SE comes
-#                  from scan_mode (it then passes the clock whatever its
-#                  enable); any other pin, an output port or a cone of no
-#                  register fails
 set block [ord::get_db_block]
 if {$block eq "NULL"} {
   read_db $::env(SCAN_DB)
@@ -137,92 +130,6 @@ foreach pattern $::env(SCAN_PATTERNS) {
     incr failures
   }
 }
-# the functional inputs' cones, through every combinational cell
-proc input_endpoints {bterm} {
-  set endpoints {}
-  set seen [dict create]
-  set nets [list [$bterm getNet]]
-  while {[llength $nets]} {
-    set net [lindex $nets end]
-    set nets [lrange $nets 0 end-1]
-    if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach other [$net getBTerms] {
-      if {[$other getIoType] eq "OUTPUT"} {
-        lappend endpoints "port [$other getName]"
-      }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$master isSequential] || [string match ICG* [$master getName]] || [$master isBlock]} {
-        lappend endpoints $iterm
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $endpoints
-}
-
-if {[info exists ::env(SCAN_INPUTS)]} {
-  foreach pattern $::env(SCAN_INPUTS) {
-    set ports 0
-    set registers 0
-    foreach bterm [$block getBTerms] {
-      if {[$bterm getIoType] ne "INPUT" || ![string match $pattern [$bterm getName]]} {
-        continue
-      }
-      incr ports
-      set endpoints [input_endpoints $bterm]
-      if {![llength $endpoints]} {
-        puts "FAIL input [$bterm getName]: reaches no register"
-        incr failures
-      }
-      foreach endpoint $endpoints {
-        if {[string match "port *" $endpoint]} {
-          puts "FAIL input [$bterm getName]: reaches $endpoint"
-          incr failures
-          continue
-        }
-        incr registers
-        set inst [$endpoint getInst]
-        set pin [[$endpoint getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {[string match ICG* $master] && $pin eq "ENA"} {
-          set wanted scan_mode
-        } elseif {[string match SDF* $master] && $pin eq "D"} {
-          set wanted scan_en
-        } else {
-          puts "FAIL input [$bterm getName]: reaches [$inst getName]/$pin ($master)"
-          incr failures
-          continue
-        }
-        set se [$inst findITerm SE]
-        set source [expr {$se eq "NULL" || [$se getNet] eq "NULL" ? "nothing" : [enable_source [$se getNet] 0]}]
-        if {$source ne $wanted} {
-          puts "FAIL input [$bterm getName]: [$inst getName]/$pin has SE from $source, not $wanted"
-          incr failures
-        }
-      }
-    }
-    puts "inputs $pattern: $ports ports, $registers register pins"
-    if {!$ports} {
-      puts "FAIL inputs $pattern match no input port"
-      incr failures
-    }
-  }
-}
-
 if {$failures} {
   puts "SCAN ENABLE FAIL: $failures"
   exit 1
