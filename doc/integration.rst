@@ -596,4 +596,4 @@ The block is not signed off. Both sign-off runs of the closing run end in SIGNOF
      - Icarus could not elaborate a loop variable used as an array index in the correlation store's new write select
      - none on the delivered netlists
 
-Commit 81f41ac, made after the closing run, fixes the outlines at their frozen values (partition die 83.700 x 165.510 um, top die 527.256 x 263.790 um), adds a buffer between the partition's core_clk port and its clock mux, takes the partition's functional inputs out of shift-mode hold and rewrites the correlation store's write select in a form that Icarus elaborates. The outline figures of a build of that commit therefore differ from those above, and none of its figures has been measured in a whole run. Scan capture through the functional logic and fault coverage have not been measured in any build, so the chip's test plan must supply them (Scan).
+Commit 81f41ac, made after the closing run, fixes the outlines at their frozen values (partition die 83.700 x 165.510 um, top die 527.256 x 263.790 um), adds a buffer between the partition's core_clk port and its clock mux and rewrites the correlation store's write select in a form that Icarus elaborates. (A shift-mode hold exception on the partition's functional inputs in the same commit was withdrawn in 6d09342, since sign-off refuses ports timed for setup with hold cut.) The outline figures of a build of that commit therefore differ from those above, and none of its figures has been measured in a whole run. Scan capture through the functional logic and fault coverage have not been measured in any build, so the chip's test plan must supply them (Scan).

@@ -158,7 +158,7 @@ The first plan assumed 26,000 cells a partition at about 0.12 um2 a cell, a 52 x
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen from the first full pass on. Its last change before the freeze made the partition's reset entry register assert with rst_n, after the first gate simulation of the top started it in a random state. At the freeze, HYPOTHESES = 4, and synthesis gives 57,893 cells a partition (8,217 flops) and 36,596 at the top (6,429 flops), 268,168 in all, with ten macros. At 58% starting utilization the partition is 83.73 x 165.46 um (core 81.70 x 163.35 um); at 52% the top's die is 527.26 x 263.79 um (core 525.10 x 261.63 um). A later RTL change needs a reason from a report, a review or a failing test, and its run record names that reason.
+The RTL is frozen from the first full pass on. Its last change before the freeze made the partition's reset entry register assert with rst_n, after the first gate simulation of the top started it in a random state. At the freeze, HYPOTHESES = 4, and synthesis gives 57,893 cells a partition (8,217 flops) and 36,596 at the top (6,429 flops), 268,168 in all, with ten macros. At 58% starting utilization the partition is 83.73 x 165.46 um (core 81.70 x 163.35 um); at 52% the top's die is 527.26 x 263.79 um (core 525.10 x 261.63 um). A later RTL change needs a reason from a report, a review or a failing test, and its run record names that reason. From 81f41ac the flow fixes these outlines on the placement grid instead of deriving them from the utilization, which followed every later change of the netlist: the partition's die is 83.700 x 165.510 um (1,550 sites by 613 rows, 13,853 um2) with its core at 1.026 to 82.674 um and 1.080 to 164.430 um, and the top's die is 527.256 x 263.790 um (139,085 um2).
 
 The weighting's eight 16 x 16 multipliers and the synthesis without ABC, which keeps the adders fast at the slow corner, account for most of the difference. With four hypotheses the top holds ten macros: four 256x64 correlation macros (16.72 x 42 um) and the six 256x128 accumulator macros (16.72 x 84 um). The partition row is about 4 x 82 + 3 x 12 = 364 um wide, and each side region beside it holds an accumulator stack.
 
