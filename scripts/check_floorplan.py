@@ -309,6 +309,14 @@ def head_latches(net):
     return latches
 
 
+def cell_function(name):
+    """The kit's cell name without its drive strength and threshold flavor:
+    repair may resize a lockup latch (DLLx2_ASAP7_75t_R for DLLx1_ASAP7_75t_L
+    after one placement), and it stays the same latch."""
+    match = re.match(r"([A-Za-z0-9]+?)x[0-9p]+_ASAP7_75t_[A-Z]+$", name)
+    return match.group(1) if match else name
+
+
 def check_chains(level, config, block):
     plan = config.get("SCAN_CHAINS", "").split()
     planned = {int(plan[i]): plan[i + 1] for i in range(0, len(plan), 2)}
@@ -347,7 +355,8 @@ def check_chains(level, config, block):
             latches = head_latches(port.getNet() if port else None)
             found = [f"{inst.getName()} ({inst.getMaster().getName()} on {clock_root(inst)})" for inst in latches]
             check(f"chain {chain} enters through a lockup latch on scan_clk",
-                  len(latches) == 1 and latches[0].getMaster().getName() == config["SCAN_LOCKUP_LATCH"]
+                  len(latches) == 1 and cell_function(latches[0].getMaster().getName())
+                  == cell_function(config["SCAN_LOCKUP_LATCH"])
                   and clock_root(latches[0]) == "scan_clk", " ".join(found) or "none")
     loose = scan_flops - chained
     check("every scan flop on a chain", not loose, f"{len(loose)} flops off the chains")
