@@ -30,3 +30,4 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-23,gf_rx,global route (write registers),2026-12-23-top-setup.rst,,,,527.3 x 263.8,53,+1.2,,,,+10.0,0,,flow's repair at global route; 9.83% of the resources; wd_in +476.8 ps at SS (estimate)
 2026-12-23,gf_chan,sign-off (closing run),2026-12-23-closing-run.rst,58010,8217,8790,83.8 x 165.6,66.3,-335.0,,,,-1.5,0,0,FAIL on rtl (stale pending row) and goals (die 13875 um2); open slack and electrical; ECO round stopped on RSZ-0089
 2026-12-23,gf_rx,sign-off (closing run),2026-12-23-closing-run.rst,36461,6428,5855,527.7 x 264.1,53.1,-68.1,,,,-1.8,0,0,FAIL on eight stale pending rows and goals (die 139341 um2); open slack clocks electrical mutants levels; ECO round stopped on RSZ-0089
+2026-12-23,gf_chan,sign-off (whole run of 6d09342),2026-12-23-whole-run-6d09342.rst,58010,,8805,83.7 x 165.5,66.0,+0.4,,,,-4.4,0,0,FAIL only on two stale pending rows (electrical and goals pass); open slack: one hold endpoint at FF after the ECO reroute; top stopped in detailed routing when the session landed

@@ -1,18 +1,18 @@
 name,figure,value
 gf_chan,bench_re_per_cycle,1.412
-gf_chan,cell_area_um2,8789.87
-gf_chan,core_area_um2,13354.8
-gf_chan,die_area_um2,13875.3
+gf_chan,cell_area_um2,8804.67
+gf_chan,core_area_um2,13337.2
+gf_chan,die_area_um2,13853.2
 gf_chan,excepted_endpoints,488
 gf_chan,exceptions,18
-gf_chan,hold_slack_ns,-0.001527
+gf_chan,hold_slack_ns,-0.004445
 gf_chan,max_delays_ns,3.1626
 gf_chan,period_ns,0.9042
-gf_chan,power_mw,11.9227
-gf_chan,setup_slack_ns,-0.335003
+gf_chan,power_mw,12.0559
+gf_chan,setup_slack_ns,0.000404
 gf_chan,synth_cells,58010
 gf_chan,timed_endpoints,32938
-gf_chan,wire_length_um,254984
+gf_chan,wire_length_um,228517
 gf_rx,bench_re_per_cycle,1.412
 gf_rx,cell_area_um2,5854.74
 gf_rx,core_area_um2,137636

@@ -8,35 +8,35 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0). The figures come from one `make signoff` run from a clean checkout of commit c9e6668 into an empty build folder (runs/2026-12-23-closing-run.rst, runs/signoff.csv, runs/runs.csv): both levels to GDS, their ECO rounds, the partition's views, `signoff run` at both levels, the hand-off views, the project's own checks and the four-instance reports. **The design is not signed off**: both sign-off runs end in FAIL, partly on pending rows under which nothing failed any more (removed after the run) and on the misses below, each listed in signoff/pending.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). After it, a second whole run from a clean checkout of 6d09342 took the partition through its flow, ECO round, views and sign-off (runs/2026-12-23-whole-run-6d09342.rst); the top of that run was still in detailed routing when the session landed, and was stopped. So the figures of **gf_chan come from the run of 6d09342**, those of **gf_rx and of the checks through the hierarchy from the closing run of c9e6668** (runs/signoff.csv holds the rows of both, runs/runs.csv names each). **The design is not signed off**: each miss below stands in signoff/pending with its figure and cause.
 
-| target | specification | measured (closing run) | state |
-|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | FAIL: rtl (a stale pending row; the check passes), goals (die 13,875 um2 against 13,860); open slack and electrical; 23 checks pass, drc, lvs, equiv, gatesim, ir and power among them | open |
-| sign-off, gf_rx | SIGNOFF PASS | FAIL: eight stale pending rows (gatesim, equiv, rtl, structure, crossings, power, ir, parasitics all pass on the real final netlist) and goals (die 139,341 um2 against 139,100); open slack, clocks, electrical, mutants, levels; drc, lvs, macros, routing pass | open |
-| core_clk setup, SS | slack >= 0 | gf_chan -335.0 ps (inputs from the top behind hold cells); gf_rx -68.1 ps (partition rx_state to the lockstep); the correlation SRAM write data (-51.2 ps before) now meet | open |
-| hold, every mode and corner | slack >= 0 | gf_chan -1.5 ps (func FF, a lockup latch input), -1.1 ps (shift FF); gf_rx -1.8 ps (FF, one endpoint) | open |
-| flat timing across the hierarchy | setup and hold >= 0 | func SS setup -200.9 ps; scan_in hold at the partitions' latches -422.5 ps; shift hold -270.3 ps (SS), -164.0 ps (FF) | open |
-| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 845.5 ps, skew 197.8 ps (1,013.7 and 235.9 in the second pass); cfg_clk 662.7 ps; lanes 155 to 168 ps, skew at most 14.6 ps | core_clk open; cfg_clk and lanes met |
-| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | one divider pin at 63.7 ps; 97.9 ps at one engine register (the SRAM pins' 110.6 ps and the clock gate's 0.528 ns of the second pass are closed) | open |
-| throughput | >= 0.64 REs a core cycle and partition | 1.412 | met |
-| lane latency | <= 24 core cycles | at most 21.18 | met |
-| testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | gf_chan pass; gf_rx mutants 25 of 30 at c9e6668, 26 of 30 with the word_flush run added after it (runs/2026-12-23-word-flush.rst, a function-only sign-off run) | met after the run |
-| outline | gf_chan <= 13,860 um2, gf_rx <= 139,100 um2 | 13,875 and 139,341 | open |
-| utilization at start | 58% and 52% | 58.5% and 52.0% | met |
-| SLVT share | <= 25% | gf_chan 23.0%, gf_rx 14.5%, chip 21.7% | met |
-| static IR drop | 3% per rail, both levels together | at most 0.75% at a partition position (sum of both levels); gf_rx alone 1.60% at 126.4 mW | met |
-| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 166.0 ps, spread 54.3 ps | met |
-| scan | every chain shifts end to end | all chains of both levels, partition chains through lockup latches | met |
-| reset | no control output unknown after reset | routed netlists pass without a preset; the RTL run does not build under Icarus (rtl/corr_store.sv:77) | open on RTL |
-| DRC, LVS, routing | clean | clean at both levels | met |
+| target | specification | measured | run | state |
+|---|---|---|---|---|
+| sign-off, gf_chan | SIGNOFF PASS | FAIL only on two pending rows that no longer match a failure (electrical and goals pass; rows removed); open slack on one hold endpoint; 24 checks pass, drc, lvs, equiv, gatesim, rtl, mutants, ir and power among them | 6d09342 | open |
+| sign-off, gf_rx | SIGNOFF PASS | FAIL: eight stale pending rows and goals; open slack, clocks, electrical, mutants, levels; drc, lvs, macros, routing pass | c9e6668 | open |
+| core_clk setup, SS | slack >= 0 | gf_chan +0.4 ps; gf_rx -68.1 ps (partition rx_state to the lockstep); gf_rx at global route of 6d09342 +0.5 ps (the flow's own estimate) | 6d09342 / c9e6668 | gf_chan met; gf_rx open |
+| hold, every mode and corner | slack >= 0 | gf_chan -4.4 ps (FF, one endpoint, after the ECO round's reroute); gf_rx -1.8 ps (FF, one endpoint) | 6d09342 / c9e6668 | open |
+| flat timing across the hierarchy | setup and hold >= 0 | func SS setup -200.9 ps; scan_in hold at the partitions' latches -422.5 ps; shift hold -270.3 ps (SS), -164.0 ps (FF) | c9e6668 | open |
+| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 845.5 ps, skew 197.8 ps; cfg_clk 662.7 ps; lanes 155 to 168 ps, skew at most 14.6 ps | c9e6668 | core_clk open; cfg_clk and lanes met |
+| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan 35.5 ps and 13.6 ps; gf_rx one divider pin at 63.7 ps, 97.9 ps at one engine register | 6d09342 / c9e6668 | gf_chan met; gf_rx open |
+| throughput | >= 0.64 REs a core cycle and partition | 1.412 | 6d09342 | met |
+| lane latency | <= 24 core cycles | at most 21.18 | c9e6668 | met |
+| testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | gf_chan pass (6d09342); gf_rx bench, coverage and mutants pass on 81f41ac (a function-only sign-off run, 26 of 30 mutants with word_flush) | 6d09342 / 81f41ac | met |
+| outline | gf_chan <= 13,860 um2, gf_rx <= 139,100 um2 | gf_chan 13,853 (sign-off); gf_rx 139,085 in the floorplan of 6d09342, not yet judged by sign-off (139,341 in the closing run) | 6d09342 | gf_chan met; gf_rx open |
+| utilization at start | 58% and 52% | 58.2% and 52.0% | 6d09342 | met |
+| SLVT share | <= 25% | gf_chan 23.0%, gf_rx 14.5%, chip 21.7% | c9e6668 | met |
+| static IR drop | 3% per rail, both levels together | gf_chan alone 0.30%; at most 0.75% at a partition position (sum of both levels), gf_rx alone 1.60% | 6d09342 / c9e6668 | met |
+| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 166.0 ps, spread 54.3 ps | c9e6668 | met |
+| scan | every chain shifts end to end | all chains of both levels, partition chains through lockup latches | c9e6668 | met |
+| reset | no control output unknown after reset | routed netlists pass without a preset (c9e6668); the RTL run passes since 81f41ac (`make reset-sim-rtl`) | c9e6668 / 81f41ac | met |
+| DRC, LVS, routing | clean | clean at both levels | 6d09342 / c9e6668 | met |
 
 
 ## Status
 
-Closed: specification, review (R1 to R25, with the clock section's budget reviewed), RTL (frozen; since the freeze only changes with a failing check as reason: assertions from the first reset, the divider's reset, the correlation store's write registers), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst) and the ECO round as a stage.
+Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run (c9e6668), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the ECO round as a stage (it closed the partition's setup, -368.5 to +0.4 ps), the fixed outlines, the partition's core_clk port buffer and the RTL reset simulation.
 
-Open, each in signoff/pending with its figure: the partition's input setup behind hold cells and its lockup-latch hold, the core_clk port buffer, the top's partition-to-lockstep setup, one hold endpoint at each level, port skew and slew residues, the outlines, flat timing and core_clk insertion through the hierarchy, the RTL reset simulation under Icarus, and the ECO round, which stopped on a missing wire estimate (fixed after the run, untried).
+Open, each in signoff/pending with its figure: one partition hold endpoint at -4.4 ps that the ECO round's full reroute moved, everything of the top that the stopped run did not reach (its setup, hold, clock and slew residues, its outline under sign-off), flat timing and core_clk insertion through the hierarchy.
 
 ## Use
 
