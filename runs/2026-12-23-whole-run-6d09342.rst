@@ -1,11 +1,13 @@
-Whole run of 6d09342: the partition signed off but for one hold endpoint
-========================================================================
+Whole run of 6d09342: the partition passes but for one hold endpoint
+====================================================================
 
 ``make signoff NUM_CORES=14`` started at 15:16 from a clean clone of commit
 6d09342 (the fixes of runs/2026-12-23-closure-causes.rst) into an empty
 build folder. The partition went through its flow, its ECO round, its views
-and ``signoff run --record`` by 17:40. The top was in detailed routing when
-the session had to land, and that part of the run was stopped with it. Of
+and ``signoff run --record`` by 17:40. The top was stopped at 17:55 in its
+first detailed routing: its ECO round and sign-off could not have ended
+before the session had to land, and the machine was needed for the test
+command. Of
 the top, this run gives only the flow's own figures: the fixed outline at
 527.256 x 263.790 um (139,085 um2), and at global route, after the flow's
 repair, setup +0.5 ps and hold +10.0 ps in the flow's view (estimates, not

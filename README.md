@@ -8,7 +8,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). After it, a second whole run from a clean checkout of 6d09342 took the partition through its flow, ECO round, views and sign-off (runs/2026-12-23-whole-run-6d09342.rst); the top of that run was still in detailed routing when the session landed, and was stopped. So the figures of **gf_chan come from the run of 6d09342**, those of **gf_rx and of the checks through the hierarchy from the closing run of c9e6668** (runs/signoff.csv holds the rows of both, runs/runs.csv names each). **The design is not signed off**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). After it, a second whole run from a clean checkout of 6d09342 took the partition through its flow, ECO round, views and sign-off (runs/2026-12-23-whole-run-6d09342.rst); the top of that run was stopped in its first detailed routing, about an hour before the session had to land, since its ECO round and sign-off could not end in time and the machine was needed for the test command. So the figures of **gf_chan come from the run of 6d09342**, those of **gf_rx and of the checks through the hierarchy from the closing run of c9e6668** (runs/signoff.csv holds the rows of both, runs/runs.csv names each). **The design is not signed off**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
