@@ -58,6 +58,7 @@ define eco_round
 	for step in $$steps; do \
 	  mode=$${step%:*}; corner=$${step#*:}; log=$(FLOW_DIR)/$(1)/eco/$${mode}_$$corner.log; \
 	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/eco_repair.tcl ECO_MODE=$$mode ECO_CORNER=$$corner \
+	    ECO_TOUCHED=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/touched.txt \
 	    ECO_SDC=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe/timing/$$mode/$$corner/effective.sdc \
 	    ECO_SPEF=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe/parasitics/$$corner.spef tcl > $$log 2>&1 \
 	    || { tail -n 40 $$log; failed=$$log; break; }; \
@@ -65,7 +66,8 @@ define eco_round
 	done; \
 	if [ -n "$$steps" ] && [ -z "$$failed" ]; then \
 	  log=$(FLOW_DIR)/$(1)/eco/route.log; \
-	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/eco_route.tcl tcl > $$log 2>&1 || { tail -n 40 $$log; failed=$$log; }; \
+	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/eco_route.tcl \
+	    ECO_TOUCHED=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/touched.txt tcl > $$log 2>&1 || { tail -n 40 $$log; failed=$$log; }; \
 	fi; \
 	if [ -n "$$failed" ]; then \
 	  echo "eco $(1) failed in $$failed: the level keeps its database from before the round" \

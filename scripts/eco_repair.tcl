@@ -56,9 +56,28 @@ if {[info exists ::env(ECO_REPORT_ONLY)]} {
 }
 
 # repair on the routed database; the route session follows the last repair
+# and reroutes only the nets that the repairs touched, so each session lists
+# the cells that it added, resized or moved and the nets of the cells that it
+# removed
+proc placement_of {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [$net getName]
+      }
+    }
+    dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+      [$inst getOrient] $nets]
+  }
+  return $state
+}
+
 set block [ord::get_db_block]
-set cells [llength [$block getInsts]]
 remove_fillers
+set placed [placement_of $block]
 repair_design -slew_margin $::env(SLEW_MARGIN)
 if {[dict get $before setup] < 0} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
@@ -66,5 +85,28 @@ if {[dict get $before setup] < 0} {
 repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement -verbose
-puts "eco $mode $corner: [expr {[llength [$block getInsts]] - $cells}] cells added, fill removed"
+
+set now [placement_of $block]
+set touched [open $::env(ECO_TOUCHED) a]
+set counts [dict create added 0 changed 0 removed 0]
+dict for {name state} $now {
+  if {![dict exists $placed $name]} {
+    puts $touched "inst $name"
+    dict incr counts added
+  } elseif {[lrange [dict get $placed $name] 0 3] ne [lrange $state 0 3]} {
+    puts $touched "inst $name"
+    dict incr counts changed
+  }
+}
+dict for {name state} $placed {
+  if {![dict exists $now $name]} {
+    foreach net [lindex $state 4] {
+      puts $touched "net $net"
+    }
+    dict incr counts removed
+  }
+}
+close $touched
+puts "eco $mode $corner: [dict get $counts added] cells added, [dict get $counts changed] resized\
+  or moved, [dict get $counts removed] removed"
 write_db $database
