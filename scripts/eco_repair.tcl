@@ -83,7 +83,25 @@ if {[dict get $before setup] < 0} {
   repair_timing -setup -setup_margin 0 -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+
+# only the cells that repair added or resized move in legalisation: every
+# other cell is locked around it and then takes its own status back, since
+# a free legalisation moved 350 untouched cells and their nets' new routes
+# shifted hold paths by up to 13 ps
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [$inst isPlaced]
+      && [lrange [dict get $placed $name] 0 3] eq [list [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend held $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
 detailed_placement
+foreach {inst status} $held {
+  $inst setPlacementStatus $status
+}
 check_placement -verbose
 
 set now [placement_of $block]
