@@ -90,14 +90,10 @@ set_input_delay {*}$fabric -min 0 $axi_inputs
 set_output_delay {*}$fabric -max 1000 $axi_outputs
 set_output_delay {*}$fabric -min 0 $axi_outputs
 
-# scan ports, each on the clock of its chain; scan_en holds their paths in
-# this mode, so the budget only completes the port's constraints: four through
-# each partition (two core, one for each lane), then the top's two core chains
-# and its cfg chain.
-# The partitions' scan_in go to lockup latches on scan_clk, which only the
-# tester toggles, so they take the tester's window of the shift constraints (1 to
-# 4 ns after its edge) and not an edge-aligned 0. The latches close on
-# scan_clk's rise at the partition pins, 260 to 700 ps after the port at SS.
+# scan ports, each on the clock of its chain, and the partitions' scan_in on
+# scan_clk, which their lockup latches take; scan_en holds their paths in
+# this mode, so the budget only completes the port's constraints: four through each partition
+# (two core, one for each lane), then the top's two core chains and its cfg chain
 foreach panel {0 1 2 3} {
   foreach {offset clock} [list 0 core_clk 1 core_clk 2 lane[expr {2 * $panel}]_rclk 3 lane[expr {2 * $panel + 1}]_rclk] {
     lappend chain_clocks [expr {4 * $panel + $offset}] $clock
@@ -109,9 +105,7 @@ foreach {chain clock} $chain_clocks {
   set_output_delay {*}$outside -max 100 [get_ports "scan_out\[$chain\]"]
   set_output_delay {*}$outside -min 0 [get_ports "scan_out\[$chain\]"]
   if {$chain < 16 && [llength [get_clocks -quiet scan_clk]]} {
-    set_input_delay -clock scan_clk -max 4000 [get_ports "scan_in\[$chain\]"]
-    set_input_delay -clock scan_clk -min 1000 [get_ports "scan_in\[$chain\]"]
-    continue
+    set outside [list -clock scan_clk]
   }
   set_input_delay {*}$outside -max 100 [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$outside -min 0 [get_ports "scan_in\[$chain\]"]
