@@ -3,12 +3,11 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 
 # the repair sessions list the cells that they added, resized or moved and
 # the nets of the cells that they removed. Each net on such a cell, and each
-# listed net, loses its wire and is reconnected pin by pin inside an
-# incremental global route, which gives exactly those nets new guides; every
-# other net keeps its wire and guide, so that the untouched paths keep their
-# parasitics. Moving a cell to its own location marks none of its nets, and
-# the nets that a repair session created have no guide, so a first version
-# that marked cells that way left 29 new nets unrouted in the run of c47fa11.
+# listed net, is reconnected pin by pin inside an incremental global route,
+# which gives exactly those nets new guides; every other net keeps its guide.
+# Moving a cell to its own location marks none of its nets, and the nets that
+# a repair session created have no guide, so a first version that marked
+# cells that way left 29 new nets unrouted in the run of c47fa11.
 set block [ord::get_db_block]
 set stream [open $::env(ECO_TOUCHED)]
 set lines [split [string trim [read $stream]] "\n"]
@@ -55,6 +54,17 @@ dict for {name net} $nets {
 }
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
 puts "eco route: new guides for [dict size $nets] nets on $cells cells"
+
+# every signal net is then routed again along its guide: keeping the other
+# nets' wires ended in a connectivity error (DRT-0206, "1 pin not visited")
+# on the partition's net u_weight/g_polarization[0].u_qq/_0379_ behind the
+# repair buffer wire10908, and in a pin without access point (DRT-1231) on an
+# untouched flop of the top (runs/2026-12-23-whole-run-c47fa11.rst)
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 source $::env(PROJECT_DIR)/scripts/unrouted.tcl
 
