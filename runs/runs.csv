@@ -31,3 +31,5 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-23,gf_chan,sign-off (closing run),2026-12-23-closing-run.rst,58010,8217,8790,83.8 x 165.6,66.3,-335.0,,,,-1.5,0,0,FAIL on rtl (stale pending row) and goals (die 13875 um2); open slack and electrical; ECO round stopped on RSZ-0089
 2026-12-23,gf_rx,sign-off (closing run),2026-12-23-closing-run.rst,36461,6428,5855,527.7 x 264.1,53.1,-68.1,,,,-1.8,0,0,FAIL on eight stale pending rows and goals (die 139341 um2); open slack clocks electrical mutants levels; ECO round stopped on RSZ-0089
 2026-12-23,gf_chan,sign-off (whole run of 6d09342),2026-12-23-whole-run-6d09342.rst,58010,,8805,83.7 x 165.5,66.0,+0.4,,,,-4.4,0,0,FAIL only on two stale pending rows (electrical and goals pass); open slack: one hold endpoint at FF after the ECO reroute; top stopped in detailed routing when the session landed
+2026-12-23,gf_chan,sign-off (whole run of c47fa11),2026-12-23-whole-run-c47fa11.rst,58010,8217,8805,83.7 x 165.5,66.5,+3.5,,,,-1.9,0,0,FAIL on routing lvs parasitics (29 nets left open by the ECO route); open slack: one hold endpoint at FF
+2026-12-23,gf_rx,sign-off (whole run of c47fa11),2026-12-23-whole-run-c47fa11.rst,36578,6428,5827,527.3 x 263.8,53.1,-40.4,,,,-16.1,0,0,FAIL on sdc (scan_in window; reverted) and a stale goals row (die 139085 um2 met); open slack clocks electrical levels; ECO route stopped on DRT-1231

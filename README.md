@@ -8,35 +8,35 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). After it, a second whole run from a clean checkout of 6d09342 took the partition through its flow, ECO round, views and sign-off (runs/2026-12-23-whole-run-6d09342.rst); the top of that run was stopped in its first detailed routing, about an hour before the session had to land, since its ECO round and sign-off could not end in time and the machine was needed for the test command. So the figures of **gf_chan come from the run of 6d09342**, those of **gf_rx and of the checks through the hierarchy from the closing run of c9e6668** (runs/signoff.csv holds the rows of both, runs/runs.csv names each). **The design is not signed off**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run, from a clean checkout of **c47fa11** into an empty build folder (runs/2026-12-23-whole-run-c47fa11.rst), gave both levels' sign-off; its checkout was moved to 38efec0 before the top's ECO round, which made it redo the partition's round during its checks, so it was stopped before its hand-off views, simulations and reports, and its own-check figures read a partition in the middle of that rebuild. The table gives each figure with the run that made it: c47fa11 for both sign-off runs, the flat and clock checks marked as read during that rebuild, 6d09342 and c9e6668 where this run has no clean figure. **The design is not signed off**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | FAIL only on two pending rows that no longer match a failure (electrical and goals pass; rows removed); open slack on one hold endpoint; 24 checks pass, drc, lvs, equiv, gatesim, rtl, mutants, ir and power among them | 6d09342 | open |
-| sign-off, gf_rx | SIGNOFF PASS | FAIL: eight stale pending rows and goals; open slack, clocks, electrical, mutants, levels; drc, lvs, macros, routing pass | c9e6668 | open |
-| core_clk setup, SS | slack >= 0 | gf_chan +0.4 ps; gf_rx -68.1 ps (partition rx_state to the lockstep); gf_rx at global route of 6d09342 +0.5 ps (the flow's own estimate) | 6d09342 / c9e6668 | gf_chan met; gf_rx open |
-| hold, every mode and corner | slack >= 0 | gf_chan -4.4 ps (FF, one endpoint, after the ECO round's reroute); gf_rx -1.8 ps (FF, one endpoint) | 6d09342 / c9e6668 | open |
-| flat timing across the hierarchy | setup and hold >= 0 | func SS setup -200.9 ps; scan_in hold at the partitions' latches -422.5 ps; shift hold -270.3 ps (SS), -164.0 ps (FF) | c9e6668 | open |
-| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 845.5 ps, skew 197.8 ps; cfg_clk 662.7 ps; lanes 155 to 168 ps, skew at most 14.6 ps | c9e6668 | core_clk open; cfg_clk and lanes met |
-| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan 35.5 ps and 13.6 ps; gf_rx one divider pin at 63.7 ps, 97.9 ps at one engine register | 6d09342 / c9e6668 | gf_chan met; gf_rx open |
-| throughput | >= 0.64 REs a core cycle and partition | 1.412 | 6d09342 | met |
+| sign-off, gf_chan | SIGNOFF PASS | FAIL on routing, lvs and parasitics (29 nets that the ECO route of c47fa11 left open, fixed since), open slack (one hold endpoint); 23 checks pass, drc, equiv, gatesim, rtl, mutants, electrical, clocks, ir and power among them | c47fa11 | open |
+| sign-off, gf_rx | SIGNOFF PASS | FAIL on sdc (the scan_in window of c47fa11, reverted in bd41655) and a stale goals row (the outline is met); open slack, clocks, electrical, levels; drc, lvs, routing, rtl, mutants, gatesim, ir, power and macros pass | c47fa11 | open |
+| core_clk setup, SS | slack >= 0 | gf_chan +3.5 ps; gf_rx -40.4 ps (40 endpoints, the top's lockstep logic), the ECO round having stopped on DRT-1231 | c47fa11 | gf_chan met; gf_rx open |
+| hold, every mode and corner | slack >= 0 | gf_chan -1.9 ps (FF, one endpoint); gf_rx -16.1 ps (FF, 18 endpoints) | c47fa11 | open |
+| flat timing across the hierarchy | setup and hold >= 0 | func SS setup -40.5 ps, func FF hold -16.1 ps, shift hold -149.7 ps (SS) and -120.9 ps (FF), scan_in hold met with the window that sign-off refuses; read during the partition's rebuild, 116 drivers unannotated | c47fa11 (estimate) | open |
+| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 874.3 ps, skew 156.1 ps; cfg_clk 695.8 ps; lanes 151 to 152 ps, skew at most 7.2 ps | c47fa11 (estimate) | core_clk open; cfg_clk and lanes met |
+| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan 32.8 ps and met; gf_rx 108.4 ps at 3 pins, 62.4 to 65.3 ps at one engine register | c47fa11 | gf_chan met; gf_rx open |
+| throughput | >= 0.64 REs a core cycle and partition | 1.412 | c47fa11 | met |
 | lane latency | <= 24 core cycles | at most 21.18 | c9e6668 | met |
-| testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | gf_chan pass (6d09342); gf_rx bench, coverage and mutants pass on 81f41ac (a function-only sign-off run, 26 of 30 mutants with word_flush) | 6d09342 / 81f41ac | met |
-| outline | gf_chan <= 13,860 um2, gf_rx <= 139,100 um2 | gf_chan 13,853 (sign-off); gf_rx 139,085 in the floorplan of 6d09342, not yet judged by sign-off (139,341 in the closing run) | 6d09342 | gf_chan met; gf_rx open |
-| utilization at start | 58% and 52% | 58.2% and 52.0% | 6d09342 | met |
+| testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | both levels pass: gf_chan 97.0% lines, 95.2% branches, mutants 90%; gf_rx 98.0%, 97.0%, 86.7% | c47fa11 | met |
+| outline | gf_chan <= 13,860 um2, gf_rx <= 139,100 um2 | gf_chan 13,853; gf_rx 139,085 | c47fa11 | met |
+| utilization at start | 58% and 52% | 58.6% and 52.0% | c47fa11 | met |
 | SLVT share | <= 25% | gf_chan 23.0%, gf_rx 14.5%, chip 21.7% | c9e6668 | met |
-| static IR drop | 3% per rail, both levels together | gf_chan alone 0.30%; at most 0.75% at a partition position (sum of both levels), gf_rx alone 1.60% | 6d09342 / c9e6668 | met |
-| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 166.0 ps, spread 54.3 ps | c9e6668 | met |
+| static IR drop | 3% per rail, both levels together | gf_chan alone 0.30%, gf_rx alone 1.61% (sign-off); at most 0.75% at a partition position as a sum of both levels | c47fa11 / c9e6668 | met |
+| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 163.5 ps, spread 53.6 ps | c47fa11 (estimate) | met |
 | scan | every chain shifts end to end | all chains of both levels, partition chains through lockup latches | c9e6668 | met |
 | reset | no control output unknown after reset | routed netlists pass without a preset (c9e6668); the RTL run passes since 81f41ac (`make reset-sim-rtl`) | c9e6668 / 81f41ac | met |
-| DRC, LVS, routing | clean | clean at both levels | 6d09342 / c9e6668 | met |
+| DRC, LVS, routing | clean | gf_rx clean; gf_chan DRC clean, 29 open nets from the ECO route | c47fa11 | gf_rx met; gf_chan open |
 
 
 ## Status
 
-Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run (c9e6668), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the ECO round as a stage (it closed the partition's setup, -368.5 to +0.4 ps), the fixed outlines, the partition's core_clk port buffer and the RTL reset simulation.
+Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run (c9e6668), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines (both met under sign-off in c47fa11), the partition's core_clk port buffer and the RTL reset simulation.
 
-Open, each in signoff/pending with its figure: one partition hold endpoint at -4.4 ps that the ECO round's full reroute moved, everything of the top that the stopped run did not reach (its setup, hold, clock and slew residues, its outline under sign-off), flat timing and core_clk insertion through the hierarchy.
+Open, each in signoff/pending with its figure: the ECO round's route (the version now committed routes every net again along kept guides; its test is in the run record), the partition's last hold endpoint, the top's setup, hold, slew and clock residues that the round would repair, flat timing and core_clk insertion through the hierarchy.
 
 ## Use
 
