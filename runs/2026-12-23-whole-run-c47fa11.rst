@@ -198,6 +198,30 @@ session now gives the touched nets new guides by reconnection and then
 routes every signal net again along its guide, which the tool's notes give
 as the way that held slack within 7 ps.
 
+That version (8387aef) ran on the same copy (``make eco-chan NUM_CORES=8``,
+alongside the test command at the end, about 50 minutes of detailed
+routing) and ended::
+
+  eco route: new guides for 475 nets on 303 cells
+  [INFO DRT-0199]   Number of violations = 17144.
+  [INFO DRT-0199]   Number of violations = 2617.
+  [INFO DRT-0199]   Number of violations = 1919.
+  ...
+  Error: eco_route.tcl, 86 eco route: 29 nets without a wire: u_lanes/u_lane0/net10903 u_lanes/u_lane0/net10904 ...
+
+The open-net check failed the session, and the round kept the database
+from before it. The same 29 new nets had no guide: an incremental global
+route in a session of its own gave none to nets that another session
+created, whether their cells were moved in place or their pins reconnected.
+
+The route session now runs a new global route of every net
+(the version that routed clean in the run of 6d09342), with the open-net
+check, and the repair sessions keep the locked legalisation; that version
+was not run in this session. The ways left are that one, measured against
+the 13 ps that it moved a hold path in 6d09342 now that fewer cells move,
+or an incremental global route inside each repair session, around its
+edits, as the tool's notes on ECO rounds order it.
+
 Not run
 -------
 

@@ -1,70 +1,30 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 
-# the repair sessions list the cells that they added, resized or moved and
-# the nets of the cells that they removed. Each net on such a cell, and each
-# listed net, is reconnected pin by pin inside an incremental global route,
-# which gives exactly those nets new guides; every other net keeps its guide.
-# Moving a cell to its own location marks none of its nets, and the nets that
-# a repair session created have no guide, so a first version that marked
-# cells that way left 29 new nets unrouted in the run of c47fa11.
+# every signal net is routed again from a new global route. An incremental
+# global route in a session of its own gives no guide to the nets that the
+# repair sessions created: marked by moving their cells in place (c47fa11)
+# or by reconnecting their pins (38efec0), the same 29 new nets of the
+# partition were left without a wire, and rerouting only the touched nets
+# stopped on DRT-0206 and DRT-1231 (runs/2026-12-23-whole-run-c47fa11.rst).
+# A new global route of every net routed clean in the run of 6d09342 and
+# moved an untouched hold path by 13 ps; the repair sessions now move only
+# the cells that they add or resize.
 set block [ord::get_db_block]
 set stream [open $::env(ECO_TOUCHED)]
-set lines [split [string trim [read $stream]] "\n"]
+set touched [llength [split [string trim [read $stream]] "\n"]]
 close $stream
-if {![llength $lines]} {
+if {!$touched} {
   error "eco route: $::env(ECO_TOUCHED) lists nothing, though a repair ran"
 }
-
-set nets [dict create]
-set cells 0
-foreach line [lsort -unique $lines] {
-  lassign $line kind name
-  if {$kind eq "inst"} {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    incr cells
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  } elseif {$kind eq "net"} {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets $name $net
-    }
-  } else {
-    error "eco route: unparsed line in $::env(ECO_TOUCHED): $line"
-  }
-}
-
-global_route -start_incremental
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  foreach iterm [$net getITerms] {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-puts "eco route: new guides for [dict size $nets] nets on $cells cells"
-
-# every signal net is then routed again along its guide: keeping the other
-# nets' wires ended in a connectivity error (DRT-0206, "1 pin not visited")
-# on the partition's net u_weight/g_polarization[0].u_qq/_0379_ behind the
-# repair buffer wire10908, and in a pin without access point (DRT-1231) on an
-# untouched flop of the top (runs/2026-12-23-whole-run-c47fa11.rst)
+puts "eco route: the repairs touched $touched cells and nets; every net is routed again"
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
 source $::env(PROJECT_DIR)/scripts/unrouted.tcl
 

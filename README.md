@@ -12,7 +12,7 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | FAIL on routing, lvs and parasitics (29 nets that the ECO route of c47fa11 left open, fixed since), open slack (one hold endpoint); 23 checks pass, drc, equiv, gatesim, rtl, mutants, electrical, clocks, ir and power among them | c47fa11 | open |
+| sign-off, gf_chan | SIGNOFF PASS | FAIL on routing, lvs and parasitics (29 nets that the ECO route of c47fa11 left open; the route session has changed since), open slack (one hold endpoint); 23 checks pass, drc, equiv, gatesim, rtl, mutants, electrical, clocks, ir and power among them | c47fa11 | open |
 | sign-off, gf_rx | SIGNOFF PASS | FAIL on sdc (the scan_in window of c47fa11, reverted in bd41655) and a stale goals row (the outline is met); open slack, clocks, electrical, levels; drc, lvs, routing, rtl, mutants, gatesim, ir, power and macros pass | c47fa11 | open |
 | core_clk setup, SS | slack >= 0 | gf_chan +3.5 ps; gf_rx -40.4 ps (40 endpoints, the top's lockstep logic), the ECO round having stopped on DRT-1231 | c47fa11 | gf_chan met; gf_rx open |
 | hold, every mode and corner | slack >= 0 | gf_chan -1.9 ps (FF, one endpoint); gf_rx -16.1 ps (FF, 18 endpoints) | c47fa11 | open |
@@ -36,7 +36,7 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 
 Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run (c9e6668), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines (both met under sign-off in c47fa11), the partition's core_clk port buffer and the RTL reset simulation.
 
-Open, each in signoff/pending with its figure: the ECO round's route (the version now committed routes every net again along kept guides; its test is in the run record), the partition's last hold endpoint, the top's setup, hold, slew and clock residues that the round would repair, flat timing and core_clk insertion through the hierarchy.
+Open, each in signoff/pending with its figure: the ECO round's route (three incremental versions failed in the run of c47fa11; the committed one routes every net from a new global route, as in 6d09342, and has not run since), the partition's last hold endpoint, the top's setup, hold, slew and clock residues that the round would repair, flat timing and core_clk insertion through the hierarchy.
 
 ## Use
 
