@@ -58,9 +58,9 @@ from the incremental one, and the detailed router left them without a wire.
 Its count of violations does not include an unrouted net, so the session
 passed.
 
-Fix (38efec0): the route session reconnects each pin of every touched net
-inside the incremental global route, which gives exactly those nets new
-guides, destroys only their wires and keeps every other net's wire, and
+First fix (38efec0): the route session reconnects each pin of every touched
+net inside the incremental global route, meant to give exactly those nets
+new guides, destroys only their wires and keeps every other net's wire, and
 fails on any net of two or more pins left without a wire
 (scripts/unrouted.tcl). That check was run on this run's partition database
 and reported the 29 nets::
@@ -75,7 +75,7 @@ resized or moved`` at FF on the same database.
 
 The checkout of this run was moved from c47fa11 to 38efec0 at 23:33, while
 the top was in its first detailed routing, so that the top's ECO round ran
-with the fixed route session; nothing else differs between the two
+with the changed route session; nothing else differs between the two
 commits.
 
 
@@ -137,7 +137,7 @@ top as it was before it, as designed, and sign-off read the probe's figures::
      - pass
      - pass (ir 1.61%, power 126.9 mW)
 
-The c47fa11 change to the func constraints was the third attempt at the
+The c47fa11 change to the func constraints was an attempt at the
 flat check's scan_in hold at the partitions' lockup latches: sign-off's
 sdc check wants every func input budget to span 0 to 0.1 ns around the
 clock arrival, so the tester's window is not a func budget there. It is
@@ -170,9 +170,10 @@ commit, with that caveat:
   PASS starting utilization: 58.6% of the core, target 58%   (gf_chan; gf_rx 52.0%)
 
 The 116 unannotated drivers are the 29 open nets of each partition. A
-second flat session at 01:11, on netlists written again from the rebuilt
-partition, read func SS setup -299.5 ps (337 endpoints) on the partitions'
-``est_data`` inputs: the top's INVx5 in u_detect/u_estimate drives the four
+second flat session at 01:11, on netlists written again at 01:03 from the
+partition's final database as the redo had left it at 00:46 (from before
+any ECO round, so without the round's threshold swaps), read func SS setup
+-299.5 ps (337 endpoints) on the partitions' ``est_data`` inputs: the top's INVx5 in u_detect/u_estimate drives the four
 partitions at 182 ps of slew, and each partition input runs through five
 HB4xp67 hold cells (about 880 ps) that the partition's port hold budget put
 there. That is the cause recorded in runs/2026-12-23-closure-causes.rst,
