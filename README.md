@@ -4,6 +4,8 @@ gf_rx is the four-panel grant-free multi-beam uplink receiver of an FR2 base sta
 
 <img src="runs/gf_rx_routed.png" width="480" alt="gf_rx routed: four partitions along the south edge, accumulator macros beside them, correlation macros along the north edge"> <img src="runs/gf_chan_routed.png" width="120" alt="gf_chan routed">
 
+The routed top is from the run of c47fa11 (before its ECO round, which stopped), the routed partition from the run of 6d09342.
+
 The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and arithmetic in [doc/interface.rst](doc/interface.rst) and each unit in doc/units/. The review findings and the tests that cover them are in [doc/design_review.rst](doc/design_review.rst), what a chip integrator needs in [doc/integration.rst](doc/integration.rst), the runs in [runs/](runs/).
 
 ## Targets and results
