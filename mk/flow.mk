@@ -37,12 +37,15 @@ $(stamps)/%.md5: FORCE
 FORCE:
 
 # ECO round on a routed level: sign-off's timing check reads the finished
-# level, and each mode and corner that it fails gets one repair session on
-# the routed database, timed with that run's constraints and parasitics,
-# slow corner first (TT only for setup or hold, since slew at TT follows SS);
-# one route session and the final report follow the repairs. A failed round
-# leaves the level as it was before it and fails make signoff at its end
-eco_steps = for mode in func shift; do \
+# level; clock-pin slew over the limit at TT gets a clock session first
+# (scripts/eco_clock.tcl), and each mode and corner that the check fails gets
+# one repair session on the routed database, timed with that run's
+# constraints and parasitics, slow corner first (TT only for setup or hold,
+# since slew at TT follows SS); one route session and the final report follow
+# the repairs. A failed round leaves the level as it was before it and fails
+# make signoff at its end
+eco_steps = grep -q "fail slew/[a-z]*/TT: [0-9.]* ps" $(1) && echo clock:TT; \
+  for mode in func shift; do \
   grep -q "fail [a-z_]*/$$mode/SS:" $(1) && echo $$mode:SS; \
   grep -q "fail \(setup\|hold\)/$$mode/TT:" $(1) && echo $$mode:TT; \
   grep -q "fail [a-z_]*/$$mode/FF:" $(1) && echo $$mode:FF; done; true
@@ -57,7 +60,9 @@ define eco_round
 	failed=; \
 	for step in $$steps; do \
 	  mode=$${step%:*}; corner=$${step#*:}; log=$(FLOW_DIR)/$(1)/eco/$${mode}_$$corner.log; \
-	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/eco_repair.tcl ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  script=eco_repair; [ $$mode = clock ] && script=eco_clock; \
+	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/$$script.tcl ECO_MODE=$$mode ECO_CORNER=$$corner \
+	    ECO_PROBE=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe ECO_PROBE_LOG=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe.log \
 	    ECO_TOUCHED=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/touched.txt \
 	    ECO_SDC=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe/timing/$$mode/$$corner/effective.sdc \
 	    ECO_SPEF=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe/parasitics/$$corner.spef tcl > $$log 2>&1 \
@@ -124,7 +129,7 @@ $(chan)/5_1_grt.odb: $(chan)/4_cts.odb $(call content,scripts/eco_vt.tcl)
 $(chan)/5_route.odb: $(chan)/5_1_grt.odb
 	$(call orfs,gf_chan) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(chan)/6_final.odb: $(chan)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_route.tcl)
+$(chan)/6_final.odb: $(chan)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_clock.tcl scripts/eco_route.tcl)
 	$(call orfs,gf_chan) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_round,gf_chan)
 
@@ -189,7 +194,7 @@ $(rx)/5_1_grt.odb: $(rx)/4_cts.odb
 $(rx)/5_route.odb: $(rx)/5_1_grt.odb
 	$(call orfs,gf_rx) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(rx)/6_final.odb: $(rx)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_route.tcl)
+$(rx)/6_final.odb: $(rx)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_clock.tcl scripts/eco_route.tcl)
 	$(call orfs,gf_rx) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_round,gf_rx)
 

@@ -1,4 +1,5 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+source $::env(PROJECT_DIR)/scripts/eco_legalize.tcl
 
 # one mode and one corner a session, timed as sign-off timed them: its
 # constraints with their resolved reference pins and its parasitics (the
@@ -84,25 +85,13 @@ if {[dict get $before setup] < 0} {
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
 
-# only the cells that repair added or resized move in legalisation: every
-# other cell is locked around it and then takes its own status back, since
-# a free legalisation moved 350 untouched cells and their nets' new routes
-# shifted hold paths by up to 13 ps
-set held {}
-foreach inst [$block getInsts] {
+# only the cells that repair added or resized move in legalisation
+proc repaired {inst} {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [$inst isPlaced]
-      && [lrange [dict get $placed $name] 0 3] eq [list [[$inst getMaster] getName] \
-        {*}[$inst getLocation] [$inst getOrient]]} {
-    lappend held $inst [$inst getPlacementStatus]
-    $inst setPlacementStatus LOCKED
-  }
+  expr {![dict exists $::placed $name] || [lrange [dict get $::placed $name] 0 3] ne \
+    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]}
 }
-detailed_placement
-foreach {inst status} $held {
-  $inst setPlacementStatus $status
-}
-check_placement -verbose
+legalize_only repaired
 
 set now [placement_of $block]
 set touched [open $::env(ECO_TOUCHED) a]

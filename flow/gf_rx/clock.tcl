@@ -231,6 +231,89 @@ insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -net [get_nets [[$divider_clock ge
   -buffer_name divider_clock_repeater -net_name divider_clock_far
 estimate_parasitics -placement
 
+# Leaves: the global router keeps a clock net on the clock layers (M4 to M7,
+# the platform's MIN_CLK_ROUTING_LAYER) only while none of its loads is a
+# register or a clock gate; a net with one such load is routed as a leaf, on
+# the signal layers from M2. In the run of c47fa11 the long leaf nets lay
+# mostly on M2 and M3: 112 of the divider clock's 116 um, 103 of 120 um of a
+# register leaf whose last flop sat 76 um from its buffer (108 ps of
+# clock-pin slew at TT), 58 of 171 um of the wire to the clock gate of
+# u_combine/u_even. A clock net whose pins span more than the reach below and
+# that has such loads gets a buffer beside each of them (loads within a few
+# um of each other share one), so that the long wire is a trunk and only
+# short leaves remain. On that run's tree, at global route, this put 16
+# buffers on 9 nets and took the worst clock-pin slew at SS from 144.4 to
+# 28.4 ps.
+set reach [expr {40 * $dbu}]
+set cluster [expr {8 * $dbu}]
+set added 0
+set nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set leaves {}
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    if {[[$iterm getMTerm] getName] ne "CLK" || [[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lappend leaves $iterm
+  }
+  if {$driver eq "" || ![llength $leaves]} {
+    continue
+  }
+  set length [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$length <= $reach} {
+    continue
+  }
+  # leaves in groups: each joins the first group whose first member is
+  # within the cluster distance
+  set groups {}
+  foreach iterm $leaves {
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i 0] gx gy
+      if {abs($x - $gx) + abs($y - $gy) <= $cluster} {
+        lset groups $i 1 [concat [lindex $groups $i 1] [list $iterm]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list [list $x $y] [list $iterm]]
+    }
+  }
+  foreach group $groups {
+    lassign $group at members
+    lassign $at x y
+    set leaf_net [odb::dbNet_create $block clock_leaf$added]
+    $leaf_net setSigType CLOCK
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    place_buffer BUFx12_ASAP7_75t_L clock_leaf_buffer$added $net $leaf_net $x $y
+    incr added
+  }
+  incr nets
+  puts [format "clock leaves: %s, %.1f um, %d loads in %d groups" [$net getName] [expr {$length / double($dbu)}] \
+    [llength $leaves] [llength $groups]]
+}
+puts "clock leaves: $added buffers on $nets nets"
+estimate_parasitics -placement
+
 # Balance: the top's registers come later than the partition pins by the
 # partition's own tree, the mean of the earliest and latest register in its
 # timing view, through buffers ahead of the core clock mux. The test inputs
