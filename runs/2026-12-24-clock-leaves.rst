@@ -75,3 +75,31 @@ qualifies, 22 ps earlier at its output, and 34 um of new wire on the layers
 that a leaf gets would have given most of it back. The session does not do
 this; port skew rests on the gated branch's feed, which the leaf step above
 moves onto the clock layers.
+
+The committed step through the top's flow
+-----------------------------------------
+
+The top's flow of d827ed5 was run from the synthesized netlist of c47fa11
+(the same RTL) against that run's partition views, through floorplan,
+placement and the tree stage (the four hold sessions after the tree left
+out), then globally routed as above. The tree was the same as c47fa11's up
+to the new step, which logged ``clock leaves: 16 buffers on 9 nets``; the
+balance then added no buffer ahead of the mux (top registers 702.1 ps at
+placement estimates against a target of 622.3 ps). At global route, slow
+corner, estimates::
+
+  core_clk: 6327 register clock pins, arrival 831.7 to 1288.3 ps (mean 1110.0), clock-pin slew up to 28.2 ps
+  cfg_clk: 100 register clock pins, arrival 753.3 to 758.3 ps, clock-pin slew up to 25.0 ps
+  u_chan0..3/core_clk: 348.1 to 379.9 ps
+  scan chain heads: scan_in[16] u_combine/u_even/add_old_q[114] 1230.7 ps,
+                    scan_in[17] u_detect/u_selection/x_delayed[11] 1068.5 ps
+  clock gates' CLK: u_combine/u_even 1038.4 ps, u_combine/u_odd 895.2 ps,
+                    u_detect/u_admission 935.8 ps, u_detect/u_selection 924.1 ps
+
+Clock-pin slew is cured at this stage. Port skew is not: the gate of
+``u_combine/u_even`` stands 183 um from the tree buffer that drives it (one
+repeater on the way) and its CLK comes 100 to 140 ps after the other three
+gates', so the head of chain 16 in that branch stays about 120 ps after the
+mean of all core_clk registers. The cause is where that gate is fed, not the
+leaves; feeding it from an earlier point of the tree is the next step, and
+has not been tried.
