@@ -129,7 +129,8 @@ $(chan)/5_1_grt.odb: $(chan)/4_cts.odb $(call content,scripts/eco_vt.tcl)
 $(chan)/5_route.odb: $(chan)/5_1_grt.odb
 	$(call orfs,gf_chan) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(chan)/6_final.odb: $(chan)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_clock.tcl scripts/eco_route.tcl)
+$(chan)/6_final.odb: $(chan)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_clock.tcl scripts/eco_route.tcl \
+    scripts/eco_names.tcl scripts/eco_legalize.tcl)
 	$(call orfs,gf_chan) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_round,gf_chan)
 
@@ -194,7 +195,8 @@ $(rx)/5_1_grt.odb: $(rx)/4_cts.odb
 $(rx)/5_route.odb: $(rx)/5_1_grt.odb
 	$(call orfs,gf_rx) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(rx)/6_final.odb: $(rx)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_clock.tcl scripts/eco_route.tcl)
+$(rx)/6_final.odb: $(rx)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_clock.tcl scripts/eco_route.tcl \
+    scripts/eco_names.tcl scripts/eco_legalize.tcl)
 	$(call orfs,gf_rx) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_round,gf_rx)
 

@@ -1,5 +1,6 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(PROJECT_DIR)/scripts/eco_legalize.tcl
+source $::env(PROJECT_DIR)/scripts/eco_names.tcl
 
 # Clock session of the ECO round, ahead of its timing repairs, on the routed
 # database, at the typical corner, where sign-off judges clock-pin slew, with
@@ -37,9 +38,11 @@ foreach clock [all_clocks] {
   }
 }
 set spef $probe/parasitics/TT.spef
+set renamed [plain_names]
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
 read_spef $spef
 sta::set_path_divider /
+check_annotation $::env(ECO_TOUCHED)
 report_worst_slack -max
 
 set block [ord::get_db_block]
@@ -104,4 +107,5 @@ proc added {inst} {
 legalize_only added
 close $touched
 puts "eco clock: $buffered clock pins buffered"
+restore_names $renamed
 write_db $database

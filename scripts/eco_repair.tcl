@@ -1,5 +1,6 @@
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 source $::env(PROJECT_DIR)/scripts/eco_legalize.tcl
+source $::env(PROJECT_DIR)/scripts/eco_names.tcl
 
 # one mode and one corner a session, timed as sign-off timed them: its
 # constraints with their resolved reference pins and its parasitics (the
@@ -29,18 +30,23 @@ foreach clock [all_clocks] {
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+set renamed [plain_names]
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
 read_spef $::env(ECO_SPEF)
 sta::set_path_divider /
+check_annotation $::env(ECO_TOUCHED)
 
 proc misses {} {
   dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
 }
 
-# margins in ns, as the constraints' units now are; this session read hold
-# up to 13 ps better than sign-off on one partition endpoint, and a 15 ps
-# margin put 945 delay cells into a partition whose worst hold was -0.8 ps
+# margins in ns, as the constraints' units now are; a 15 ps margin put 945
+# delay cells into a partition whose worst hold was -0.8 ps. Before the
+# sessions took the escaped slashes out of the names (scripts/eco_names.tcl),
+# they timed most clock-tree nets without parasitics and read hold up to
+# 13 ps better than sign-off (12.5 ps on the partition's last endpoint in the
+# run of a530ee3)
 set hold_margin 0.008
 set before [misses]
 puts "eco $mode $corner before: $before"
@@ -116,4 +122,5 @@ dict for {name state} $placed {
 close $touched
 puts "eco $mode $corner: [dict get $counts added] cells added, [dict get $counts changed] resized\
   or moved, [dict get $counts removed] removed"
+restore_names $renamed
 write_db $database
