@@ -5,25 +5,25 @@ gf_chan,core_area_um2,13337.2
 gf_chan,die_area_um2,13853.2
 gf_chan,excepted_endpoints,488
 gf_chan,exceptions,18
-gf_chan,hold_slack_ns,-0.001914
+gf_chan,hold_slack_ns,-0.00236
 gf_chan,max_delays_ns,3.1626
 gf_chan,period_ns,0.9042
-gf_chan,power_mw,12.0569
-gf_chan,setup_slack_ns,0.003545
+gf_chan,power_mw,12.0566
+gf_chan,setup_slack_ns,0.004293
 gf_chan,synth_cells,58010
 gf_chan,timed_endpoints,32938
-gf_chan,wire_length_um,228272
+gf_chan,wire_length_um,228493
 gf_rx,bench_re_per_cycle,1.412
-gf_rx,cell_area_um2,5826.58
+gf_rx,cell_area_um2,5919.23
 gf_rx,core_area_um2,137381
 gf_rx,die_area_um2,139085
 gf_rx,excepted_endpoints,234
 gf_rx,exceptions,8
-gf_rx,hold_slack_ns,-0.016077
+gf_rx,hold_slack_ns,-0.036184
 gf_rx,max_delays_ns,0.45
 gf_rx,period_ns,0.9042
-gf_rx,power_mw,126.852
-gf_rx,setup_slack_ns,-0.040445
+gf_rx,power_mw,127.178
+gf_rx,setup_slack_ns,-0.177984
 gf_rx,synth_cells,36578
 gf_rx,timed_endpoints,28186
-gf_rx,wire_length_um,590284
+gf_rx,wire_length_um,593066
