@@ -597,3 +597,5 @@ The block is not signed off. Both sign-off runs of the closing run end in SIGNOF
      - none on the delivered netlists
 
 Commit 81f41ac, made after the closing run, fixes the outlines at their frozen values (partition die 83.700 x 165.510 um, top die 527.256 x 263.790 um), adds a buffer between the partition's core_clk port and its clock mux and rewrites the correlation store's write select in a form that Icarus elaborates. (A shift-mode hold exception on the partition's functional inputs in the same commit was withdrawn in 6d09342, since sign-off refuses ports timed for setup with hold cut.) The outline figures of a build of that commit therefore differ from those above, and none of its figures has been measured in a whole run. Scan capture through the functional logic and fault coverage have not been measured in any build, so the chip's test plan must supply them (Scan).
+
+A later whole run from a clean checkout of a530ee3 (runs/2026-12-24-whole-run-a530ee3.rst) ends in SIGNOFF OPEN at both levels: every miss is on signoff/pending. Its partition, whose views a chip would take, passes every check but one hold endpoint (-2.4 ps at FF, inside the block), with setup +4.3 ps at SS and DRC, LVS and routing clean. Its top misses setup by 178.0 ps at SS and hold by 36.2 ps at FF after its ECO round, and port skew (122.7 ps) and one clock-pin slew (68.0 ps at TT); flat timing and core_clk insertion (919.8 ps, 188.3 ps of skew) stay open. The hand-off views and reports of release 1.0 remain those of the closing run above.
