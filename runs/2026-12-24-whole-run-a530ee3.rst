@@ -99,8 +99,11 @@ Causes, read from the paths:
   -31.5 ps: like the partition's, it timed most clock-tree nets without
   parasitics (runs/2026-12-24-eco-parasitics.rst).
 * Slew and capacitance: the new global route of every net rerouted the
-  whole top; the worst pins (``u_combine/u_even/place9024/A`` at 0.671 ns,
-  ``wire13436/Y`` at 26.9 fF) are on nets that no repair touched.
+  whole top; its global route was much like the flow's (668,585 um against
+  662,836 um, no overflow in either), and the worst pins
+  (``u_combine/u_even/place9024/A`` at 0.671 ns, ``wire13436/Y`` at 26.9 fF)
+  lie in u_combine/u_even, on nets that no session lists as touched. Whether
+  the repairs' new loads nearby or the new wires made the slew was not read.
 * Clocks: port skew at ``u_combine/u_sum/word_sums[46]`` (122.7 ps at SS,
   limit 45.2), whose leaf ``clkbuf_leaf_158_core_root_regs`` now hangs behind
   ``wire10070``, a BUFx16f on a 50 fF tree net; and the divider's clock pin
