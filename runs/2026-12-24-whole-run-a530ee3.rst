@@ -102,8 +102,11 @@ Causes, read from the paths:
   whole top; its global route was much like the flow's (668,585 um against
   662,836 um, no overflow in either), and the worst pins
   (``u_combine/u_even/place9024/A`` at 0.671 ns, ``wire13436/Y`` at 26.9 fF)
-  lie in u_combine/u_even, on nets that no session lists as touched. Whether
-  the repairs' new loads nearby or the new wires made the slew was not read.
+  lie in u_combine/u_even. ``wire13436`` and ``wire13441``, the worst
+  capacitance pins, are buffers that the slow-corner session added there for
+  slew (39 such ``wire`` buffers in all), and which then drove the rerouted
+  wires beyond their limit; ``place9024`` is the flow's own buffer. Which of
+  the new wires or loads made each pin's slew was not read.
 * Clocks: port skew at ``u_combine/u_sum/word_sums[46]`` (122.7 ps at SS,
   limit 45.2), whose leaf ``clkbuf_leaf_158_core_root_regs`` now hangs behind
   ``wire10070``, a BUFx16f on a 50 fF tree net; and the divider's clock pin
