@@ -32,7 +32,7 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 | Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 164.9 ps, spread 54.4 ps | checks of a530ee3 | met |
 | scan | every chain shifts end to end | gf_chan 4 chains (8,188 scan flops), gf_rx 19 chains (6,423), partition chains through lockup latches | checks of a530ee3 | met |
 | reset | no control output unknown after reset | RTL and routed netlists pass without a preset | checks of a530ee3 | met |
-| DRC, LVS, routing | clean | both levels clean | a530ee3 | met |
+| DRC, LVS, routing | clean | both levels clean (the top's DRC on the 287 of 1,431 windows that sign-off draws) | a530ee3 | met |
 
 
 ## Status
