@@ -119,15 +119,15 @@ and d827ed5 (clock leaves, clock session) came after this run; a repair
 session that sees the slow corner's setup while it repairs hold at the fast
 one has not been written.
 
-The project's own checks
-------------------------
+The project's own checks, hand-off views and reports
+---------------------------------------------------
 
 The run went on into its hand-off views, own checks, simulations and reports
-at 07:28 and was stopped when the session landed, before they ended (their
-figures are in none of the records here). The same checks were run, while
-the top's sign-off ran, from a second clone of a530ee3 whose FLOW_DIR was
-this run's build folder (``make checks`` and ``make scan-sim reset-sim``),
-on the same final databases and the flow's extracted parasitics::
+at 07:28 and ended at 07:53 with ``make: *** [mk/signoff.mk:9: signoff]
+Error 1``, from the failing own checks below; nothing of it was skipped. The
+same checks had also been run while the top's sign-off ran, from a second
+clone of a530ee3 with this run's build folder as FLOW_DIR, on the same final
+databases; both gave the same figures::
 
   flat timing: FAIL
     func  slow  setup core_clk  -178.0 ps (124 endpoints)    the top's own path above
@@ -142,9 +142,26 @@ on the same final databases and the flow's extracted parasitics::
   utilization: PASS (58.6% and 52.0% at the start)
   slvt share: PASS (gf_chan 23.4%, gf_rx 14.8%, chip 22.1%)
   lane latency: PASS (at most 21.18 core cycles)
-  scan enable: PASS
+  scan enable: PASS, and its failing case fails (SCAN ENABLE FAIL: 2)
   scan shift: SCAN PASS (gf_chan 4 chains, 8,188 scan flops; gf_rx 19 chains, 6,423)
   reset: RESET PASS (RTL and routed netlists, no preset)
+  hand-off: manifest: 22 views; read back: gf_rx func SS from the hand-off netlist,
+            SPEF, SDC and timing models: setup -178.0 ps, hold 1.2 ps
+
+The manifest names the commit ``a530ee3+modified``: sign-off's --record had
+rewritten runs/signoff.csv in the checkout before the views were written.
+
+The clock report by instance (slow corner, ps) shows where core_clk's miss
+lies: the partitions' registers span 679.3 to 730.5 ps (skew 37.6 ps within
+each), the top's own registers 673.9 to 862.2 ps (188.3 ps)::
+
+  clock       sinks at   sinks insertion  earliest    latest    skew
+  core_clk    top         6336     919.8     673.9     862.2   188.3
+  core_clk    u_chan0     6027     779.9     692.9     730.5    37.6
+  core_clk    u_chan3     6027     765.5     679.3     716.8    37.5
+
+Static drop by partition position (sum of both levels, mV at 0.70 V): at
+most 5.57 mV (0.80%) on VSS at u_chan2 against 3%.
 
 By instance, at SS (``build/checks/instances/func_slow.txt``): the top's own
 path -178.0 ps; out of u_chan3 -126.0 ps (``corr_hyp[1]`` to the correlation
@@ -158,8 +175,10 @@ extraction against sign-off's).
 What this run closed and what it did not
 ----------------------------------------
 
-Closed against c47fa11: the ECO route (routing, lvs and parasitics pass at
-both levels; no net without a wire), the sdc check, and both levels are
+Closed against c47fa11: the whole target ran end to end in one invocation
+from a clean checkout (02:22 to 07:53, at 14 threads, with trials beside
+it), the ECO route (routing, lvs and parasitics pass at both levels; no net
+without a wire), the sdc check, and both levels are
 SIGNOFF OPEN rather than FAIL: every miss is on the pending list. Open: the
 partition's one hold endpoint (-2.4 ps), the top's setup, hold, slew and
 capacitance after its ECO round, the top's port skew and divider clock-pin

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run, `make signoff` from a clean checkout of **a530ee3** into an empty build folder (runs/2026-12-24-whole-run-a530ee3.rst), gave both levels' sign-off: **SIGNOFF OPEN at gf_chan and at gf_rx**, every miss on the pending list and none outside it. The run was stopped by the landing during its hand-off views and own checks; those checks were run on the same databases from a second checkout of a530ee3 (`make checks`, `make scan-sim reset-sim`), and those are the figures marked "checks of a530ee3". Commits after a530ee3 (d827ed5, 4d22ba7: clock leaves, the ECO clock session, parasitics in the ECO sessions) have not been through a whole run. **The design is not signed off**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run, `make signoff` from a clean checkout of **a530ee3** into an empty build folder (runs/2026-12-24-whole-run-a530ee3.rst), gave both levels' sign-off: **SIGNOFF OPEN at gf_chan and at gf_rx**, every miss on the pending list and none outside it. The run went on through its hand-off views (22, read back), own checks, scan and reset simulations and four-instance reports and ended with make's error from the failing own checks (flat timing and clock tree). Commits after a530ee3 (d827ed5, 4d22ba7: clock leaves, the ECO clock session, parasitics in the ECO sessions) have not been through a whole run. **The design is not signed off**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -19,25 +19,25 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 | core_clk setup, SS | slack >= 0 | gf_chan +4.3 ps; gf_rx -178.0 ps (154 endpoints: delay cells that the ECO round's fast-corner hold session put on slow-corner paths; -24.1 ps before the round) | a530ee3 | gf_chan met; gf_rx open |
 | hold, every mode and corner | slack >= 0 | gf_chan -2.4 ps (FF, one endpoint); gf_rx -36.2 ps (FF, 46 endpoints) | a530ee3 | open |
 | slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 49 pins up to 0.671 ns at SS and 5 to 6 pins up to 26.9 fF, after the round's new global route (19 pins before it) | a530ee3 | gf_chan met; gf_rx open |
-| flat timing across the hierarchy | setup and hold >= 0 | func SS setup -178.0 ps (the top's path; partition boundary paths -126.0 to -41.7 ps), func FF hold -36.2 ps, scan_clk hold at the lockup latches -254.4 ps (func SS), shift hold -192.7 ps (SS) and -164.1 ps (FF); every loaded net annotated | checks of a530ee3 | open |
-| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 919.8 ps, skew 188.3 ps; cfg_clk 694.3 ps; lanes 151.2 to 152.7 ps, skew at most 7.4 ps | checks of a530ee3 | core_clk open; cfg_clk and lanes met |
+| flat timing across the hierarchy | setup and hold >= 0 | func SS setup -178.0 ps (the top's path; partition boundary paths -126.0 to -41.7 ps), func FF hold -36.2 ps, scan_clk hold at the lockup latches -254.4 ps (func SS), shift hold -192.7 ps (SS) and -164.1 ps (FF); every loaded net annotated | a530ee3 | open |
+| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 919.8 ps, skew 188.3 ps; cfg_clk 694.3 ps; lanes 151.2 to 152.7 ps, skew at most 7.4 ps | a530ee3 | core_clk open; cfg_clk and lanes met |
 | clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan 33.1 ps and met; gf_rx 68.0 ps at the divider, 122.7 ps at one u_combine/u_sum register (after the ECO round; the probe before it passed) | a530ee3 | gf_chan met; gf_rx open |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 | a530ee3 | met |
-| lane latency | <= 24 core cycles | at most 21.18 | checks of a530ee3 | met |
+| lane latency | <= 24 core cycles | at most 21.18 | a530ee3 | met |
 | testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | both levels pass: gf_chan 97.0% lines, 95.2% branches, mutants 90%; gf_rx 98.0%, 97.0%, 86.7% | a530ee3 | met |
 | outline | gf_chan <= 13,860 um2, gf_rx <= 139,100 um2 | gf_chan 13,853; gf_rx 139,085 | a530ee3 | met |
-| utilization at start | 58% and 52% | 58.6% and 52.0% | checks of a530ee3 | met |
-| SLVT share | <= 25% | gf_chan 23.4%, gf_rx 14.8%, chip 22.1% | checks of a530ee3 | met |
+| utilization at start | 58% and 52% | 58.6% and 52.0% | a530ee3 | met |
+| SLVT share | <= 25% | gf_chan 23.4%, gf_rx 14.8%, chip 22.1% | a530ee3 | met |
 | static IR drop | 3% per rail, both levels together | gf_chan alone 0.30%, gf_rx alone 1.61% (sign-off); at most 0.75% at a partition position as a sum of both levels | a530ee3 / c9e6668 | met |
-| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 164.9 ps, spread 54.4 ps | checks of a530ee3 | met |
-| scan | every chain shifts end to end | gf_chan 4 chains (8,188 scan flops), gf_rx 19 chains (6,423), partition chains through lockup latches | checks of a530ee3 | met |
-| reset | no control output unknown after reset | RTL and routed netlists pass without a preset | checks of a530ee3 | met |
+| Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 164.9 ps, spread 54.4 ps | a530ee3 | met |
+| scan | every chain shifts end to end | gf_chan 4 chains (8,188 scan flops), gf_rx 19 chains (6,423), partition chains through lockup latches | a530ee3 | met |
+| reset | no control output unknown after reset | RTL and routed netlists pass without a preset | a530ee3 | met |
 | DRC, LVS, routing | clean | both levels clean (the top's DRC on the 287 of 1,431 windows that sign-off draws) | a530ee3 | met |
 
 
 ## Status
 
-Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run (c9e6668 with its hand-off views and reports; a530ee3 through both sign-off runs), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels in a530ee3), DRC, LVS and routing at both levels, scan and reset simulations.
+Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels in a530ee3), DRC, LVS and routing at both levels, scan and reset simulations.
 
 Open, each in signoff/pending with its figure: the partition's last hold endpoint (-2.4 ps); the top's setup, hold, slew and capacitance after its ECO round, which routes cleanly but repairs hold at the fast corner without seeing slow-corner setup and reroutes every net; the top's port skew and the divider's clock-pin slew; flat timing and core_clk insertion through the hierarchy. Committed after a530ee3 and not yet through a whole run: the top's long clock leaves made trunks and an ECO clock session (d827ed5; clock-pin slew 28.2 ps at global route), and ECO sessions that time with every clock net's parasitics (4d22ba7; their hold matched sign-off to 0.1 ps on the partition's last endpoint).
 
