@@ -41,8 +41,10 @@ FORCE:
 # (scripts/eco_clock.tcl), and each mode and corner that the check fails gets
 # one repair session on the routed database, timed with that run's
 # constraints and parasitics, slow corner first (TT only for setup or hold,
-# since slew at TT follows SS); one route session and the final report follow
-# the repairs. A failed round leaves the level as it was before it and fails
+# since slew at TT follows SS), and at TT and FF in two parts, the master
+# clocks' paths with SS loaded too and then the generated clocks' paths alone
+# (scripts/eco_repair.tcl says why); one route session and the final report
+# follow the repairs. A failed round leaves the level as it was before it and fails
 # make signoff at its end
 eco_steps = grep -q "fail slew/[a-z]*/TT: [0-9.]* ps" $(1) && echo clock:TT; \
   for mode in func shift; do \
@@ -58,10 +60,13 @@ define eco_round
 	grep -q '^[A-Z]* *slack ' $(FLOW_DIR)/$(1)/eco/probe.log || { tail -n 20 $(FLOW_DIR)/$(1)/eco/probe.log; false; }
 	steps="$$($(call eco_steps,$(FLOW_DIR)/$(1)/eco/probe.log))"; echo "eco $(1): $${steps:-nothing to repair}"; \
 	failed=; \
-	for step in $$steps; do \
-	  mode=$${step%:*}; corner=$${step#*:}; log=$(FLOW_DIR)/$(1)/eco/$${mode}_$$corner.log; \
+	parts=; for step in $$steps; do case $$step in clock:*|*:SS) parts="$$parts $$step:all";; \
+	  *) parts="$$parts $$step:master $$step:generated";; esac; done; \
+	for step in $$parts; do \
+	  mode=$${step%%:*}; part=$${step##*:}; corner=$${step#*:}; corner=$${corner%:*}; \
+	  log=$(FLOW_DIR)/$(1)/eco/$${mode}_$${corner}_$$part.log; \
 	  script=eco_repair; [ $$mode = clock ] && script=eco_clock; \
-	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/$$script.tcl ECO_MODE=$$mode ECO_CORNER=$$corner \
+	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/$$script.tcl ECO_MODE=$$mode ECO_CORNER=$$corner ECO_PART=$$part \
 	    ECO_PROBE=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe ECO_PROBE_LOG=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe.log \
 	    ECO_TOUCHED=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/touched.txt \
 	    ECO_SDC=$(CURDIR)/$(FLOW_DIR)/$(1)/eco/probe/timing/$$mode/$$corner/effective.sdc \

@@ -9,9 +9,31 @@ source $::env(PROJECT_DIR)/scripts/eco_names.tcl
 set mode $::env(ECO_MODE)
 set corner $::env(ECO_CORNER)
 set database $::env(RESULTS_DIR)/6_1_fill.odb
-set libraries [dict get {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES} $corner]
-foreach lib $::env($libraries) {
-  read_liberty $lib
+
+# a session at TT or FF repairs hold there in two parts. The part "master"
+# loads SS as a second corner, so that its delay cells keep the slow corner's
+# setup: with FF alone loaded, the round of a530ee3 put three HB4 cells on a
+# path that then missed setup at SS by 178 ps. The SS corner is timed with
+# this session's constraints, which differ from its own only in the reference
+# pins of the port budgets. With two corners loaded, a generated clock gets
+# the slow corner's latency up to its source at the fast corner too (cfg_clk
+# read -130 ps of hold at TT where sign-off found +10 ps at FF), so that part
+# repairs no hold on paths that a generated clock launches or captures, and
+# the part "generated", with its own corner alone loaded, repairs only those.
+# A session at SS is one part, "all"
+set part [expr {[info exists ::env(ECO_PART)] ? $::env(ECO_PART) : "all"}]
+if {$part ni {all master generated} || ($part eq "all") != ($corner eq "SS")} {
+  error "eco: part '$part' of a session at $corner"
+}
+set corners [list $corner]
+if {$part eq "master"} {
+  lappend corners SS
+}
+define_corners {*}$corners
+foreach each $corners {
+  foreach lib $::env([dict get {SS SLOW_LIB_FILES TT TYPICAL_LIB_FILES FF FAST_LIB_FILES} $each]) {
+    read_liberty -corner $each $lib
+  }
 }
 read_db $database
 set_dont_use $::env(DONT_USE_CELLS)
@@ -27,18 +49,42 @@ foreach clock [all_clocks] {
     set_propagated_clock $clock
   }
 }
+set generated {}
+set masters {}
+foreach clock [all_clocks] {
+  if {[$clock is_generated]} {
+    lappend generated $clock
+  } else {
+    lappend masters $clock
+  }
+}
+if {$part eq "master" && [llength $generated]} {
+  set_false_path -hold -from $generated
+  set_false_path -hold -to $generated
+} elseif {$part eq "generated"} {
+  set_false_path -hold -from $masters -to $masters
+}
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 set renamed [plain_names]
 sta::set_path_divider [lindex [exec grep -m1 DIVIDER $::env(ECO_SPEF)] 1]
-read_spef $::env(ECO_SPEF)
+foreach each $corners {
+  read_spef -corner $each [file join [file dirname $::env(ECO_SPEF)] $each.spef]
+}
 sta::set_path_divider /
 check_annotation $::env(ECO_TOUCHED)
 
+# setup at the session's corner, hold at the session's corner, and setup at SS
+# where a second corner is loaded
 proc misses {} {
-  dict create setup [sta::worst_slack -max] hold [sta::worst_slack -min] \
-    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]
+  set result [dict create setup [sta::worst_slack -max -corner $::corner] \
+    hold [sta::worst_slack -min -corner $::corner] \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]]
+  if {[llength $::corners] > 1} {
+    dict set result slow_setup [sta::worst_slack -max -corner SS]
+  }
+  return $result
 }
 
 # margins in ns, as the constraints' units now are; a 15 ps margin put 945
@@ -49,10 +95,10 @@ proc misses {} {
 # run of a530ee3)
 set hold_margin 0.008
 set before [misses]
-puts "eco $mode $corner before: $before"
+puts "eco $mode $corner $part before: $before"
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
     && [dict get $before slew] == 0 && [dict get $before capacitance] == 0} {
-  puts "eco $mode $corner: nothing to repair"
+  puts "eco $mode $corner $part: nothing to repair"
   exit
 }
 report_checks -path_delay min -group_path_count 10 -format end
@@ -73,7 +119,7 @@ proc placement_of {block} {
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend nets [$net getName]
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
       }
     }
     dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
@@ -85,11 +131,17 @@ proc placement_of {block} {
 set block [ord::get_db_block]
 remove_fillers
 set placed [placement_of $block]
-repair_design -slew_margin $::env(SLEW_MARGIN)
-if {[dict get $before setup] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_last_gasp
+# the part "master" repairs hold alone: with SS loaded beside TT, repair_design
+# took the SS pins within its margin, resized 61 cells and left 117 pins over
+# the slew limit and SS setup at -45 ps (on the database of a530ee3)
+if {$part ne "master"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN)
+  if {[dict get $before setup] < 0} {
+    repair_timing -setup -setup_margin 0 -skip_last_gasp
+  }
 }
 repair_timing -hold -hold_margin $hold_margin -verbose
+puts "eco $mode $corner $part after, with estimates for the changed nets: [misses]"
 
 # only the cells that repair added or resized move in legalisation
 proc repaired {inst} {
@@ -101,7 +153,10 @@ legalize_only repaired
 
 set now [placement_of $block]
 set touched [open $::env(ECO_TOUCHED) a]
-set counts [dict create added 0 changed 0 removed 0]
+# a cell whose pins meet other nets (a load behind a new buffer, or inputs
+# that setup repair swapped) counts as touched too: the probe's parasitics no
+# longer fit its nets, which later sessions of the round then let pass
+set counts [dict create added 0 changed 0 reconnected 0 removed 0]
 dict for {name state} $now {
   if {![dict exists $placed $name]} {
     puts $touched "inst $name"
@@ -109,18 +164,21 @@ dict for {name state} $now {
   } elseif {[lrange [dict get $placed $name] 0 3] ne [lrange $state 0 3]} {
     puts $touched "inst $name"
     dict incr counts changed
+  } elseif {[lindex [dict get $placed $name] 4] ne [lindex $state 4]} {
+    puts $touched "inst $name"
+    dict incr counts reconnected
   }
 }
 dict for {name state} $placed {
   if {![dict exists $now $name]} {
-    foreach net [lindex $state 4] {
+    foreach {pin net} [lindex $state 4] {
       puts $touched "net $net"
     }
     dict incr counts removed
   }
 }
 close $touched
-puts "eco $mode $corner: [dict get $counts added] cells added, [dict get $counts changed] resized\
-  or moved, [dict get $counts removed] removed"
+puts "eco $mode $corner $part: [dict get $counts added] cells added, [dict get $counts changed] resized\
+  or moved, [dict get $counts reconnected] reconnected, [dict get $counts removed] removed"
 restore_names $renamed
 write_db $database
