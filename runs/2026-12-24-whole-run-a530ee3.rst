@@ -58,9 +58,14 @@ The ECO probe (sign-off's timing of the routed top) read::
   fail setup/func/SS: -0.024102 ns, u_lockstep/rx_pop[2]$_SDFF_PN0_/QN to u_lockstep/pending_count[5]$_SDFF_PN0_/D; 45 of 14580 endpoints miss
   fail hold/func/FF: -0.031472 ns, u_detect/u_device_table/held_region[42]$_SDFFE_PN0P_/QN to u_combine/u_sum/lookup_region_q[0]$_DFF_P_/D; 54 of 14580 endpoints miss
   fail slew/func/SS: 19 pins over; worst u_detect/u_estimate/_348_/Y 0.3498 ns (at most 0.32)
+  fail port_skew/func/SS/core_clk: 0.12022 ns (at most 0.04521), u_combine/u_sum/total_sum_q[20]$_DFF_P_/CLK at 0.8381, mean 0.7179; 2 of 143 port registers over
+  fail slew/func/TT: 65.484 ps (at most 60), u_clocks/divide_q$_SDFF_PN0_/CLK; 1 of 6427 pins over
 
-and nothing else: the clocks passed at this top. The repair sessions ran
-slow corner first::
+(port skew also 107.5 ps at TT and 100.4 ps at FF; shift as func). An
+earlier version of this record said that the clocks passed at the probe;
+the probe's log says that they did not (clocks 8 of 13 items passed). The
+ECO round of this run had no clock session. The repair sessions ran slow
+corner first::
 
   eco func SS before: setup -0.0241 hold -0.0274 slew 19 capacitance 0
   eco func SS: 78 cells added, 54 resized or moved, 0 removed

@@ -21,7 +21,7 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 | slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 49 pins up to 0.671 ns at SS and 5 to 6 pins up to 26.9 fF, after the round's new global route (19 pins before it) | a530ee3 | gf_chan met; gf_rx open |
 | flat timing across the hierarchy | setup and hold >= 0 | func SS setup -178.0 ps (the top's path; partition boundary paths -126.0 to -41.7 ps), func FF hold -36.2 ps, scan_clk hold at the lockup latches -254.4 ps (func SS), shift hold -192.7 ps (SS) and -164.1 ps (FF); every loaded net annotated | a530ee3 | open |
 | clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 919.8 ps, skew 188.3 ps; cfg_clk 694.3 ps; lanes 151.2 to 152.7 ps, skew at most 7.4 ps | a530ee3 | core_clk open; cfg_clk and lanes met |
-| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan 33.1 ps and met; gf_rx 68.0 ps at the divider, 122.7 ps at one u_combine/u_sum register (after the ECO round; the probe before it passed) | a530ee3 | gf_chan met; gf_rx open |
+| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan 33.1 ps and met; gf_rx 68.0 ps at the divider, 122.7 ps at one u_combine/u_sum register (after the ECO round; before it, 65.5 ps and 120.2 ps at u_combine/u_sum/total_sum_q[20]) | a530ee3 | gf_chan met; gf_rx open |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 | a530ee3 | met |
 | lane latency | <= 24 core cycles | at most 21.18 | a530ee3 | met |
 | testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | both levels pass: gf_chan 97.0% lines, 95.2% branches, mutants 90%; gf_rx 98.0%, 97.0%, 86.7% | a530ee3 | met |
