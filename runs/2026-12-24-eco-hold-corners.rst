@@ -85,6 +85,23 @@ slew pins at SS               19 (probe)            0
 cells added                   --                    258 (a530ee3: 360)
 ============================  ===================  =====================
 
+A route that keeps the untouched wires: failed
+----------------------------------------------
+
+On the same database after the committed sessions (643 lines in the round's
+list of touched objects, 1,414 nets on them), a trial route session (not
+committed) destroyed only the touched nets' wires, ran a new global route of
+every net (15 s) and a detailed route at 3 threads. The router's first
+iteration reported 625 violations at 20% and 5,509 at 80%, and stopped
+after 34 minutes::
+
+  [ERROR DRT-1231] Pin u_combine/u_even/wait_sums_q\[71\]$_DFF_P_/SE does not have access point
+
+on a net that no session touched, as in the rounds of c47fa11 and the
+partition touch-up of 4d22ba7. A retry that destroys each such net's wire
+would pay the first iteration again for each pin, so the committed route
+session keeps its new global route of every net.
+
 Open
 ----
 
