@@ -34,9 +34,12 @@ proc check_annotation {{touched ""}} {
   set exempt [dict create]
   if {$touched ne "" && [file exists $touched]} {
     set stream [open $touched]
+    # the names keep their backslashes (u_qq\[0\]), which a list
+    # command would take out: the run of e0a2905 stopped its partition round
+    # on four nets whose buffers the list named
     foreach line [split [read $stream] \n] {
-      if {[lindex $line 0] eq "inst"} {
-        dict set exempt [lindex $line 1] 1
+      if {[regexp {^inst (.+)$} $line -> name]} {
+        dict set exempt $name 1
       }
     }
     close $stream
