@@ -102,6 +102,27 @@ partition touch-up of 4d22ba7. A retry that destroys each such net's wire
 would pay the first iteration again for each pin, so the committed route
 session keeps its new global route of every net.
 
+A route along the kept guides: failed
+-------------------------------------
+
+The database keeps the flow's global-route guides. A second trial (not
+committed) destroyed every signal wire (43,268), kept the guides of the
+untouched nets, gave each touched net of two or more pins (1,486 with the
+72 multi-pin nets that had none) a guide of its pins' box, one gcell wider,
+on M1 to M5, and ran the detailed route (4 threads at low priority beside a
+whole run). A first attempt that also gave single-pin nets a guide stopped
+at once on DRT-0222 (``Pin u_combine/u_odd/u_sram1/u_macro/rd_out[127] is not
+visited by any guide``). The second routed with::
+
+  Completing 30% with 42746 violations.
+  Completing 40% with 166239 violations.
+  Completing 50% with 287878 violations.
+
+against 3,444, 4,388 and 6,907 at the same points of the flow's own first
+iteration on this top, and was stopped at 50% as it took 39 GB beside the
+whole run. The boxes on M1 over the touched clock and long nets are the
+likely cause; this was not followed further.
+
 Open
 ----
 
