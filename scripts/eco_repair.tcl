@@ -37,7 +37,6 @@ foreach each $corners {
 }
 read_db $database
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 # wire estimates for the nets that repair changes
 source $::env(PROJECT_DIR)/flow/set_rc.tcl
@@ -140,7 +139,14 @@ if {$part ne "master"} {
     repair_timing -setup -setup_margin 0 -skip_last_gasp
   }
 }
+# the HB delay cells serve hold repair alone: freed for the whole session,
+# repair_design took HB1xp67 as its wire repeaters, and in the run of a4a355e
+# 42 of them left the top with 52 pins over the slew limit (0.619 ns), three
+# over the capacitance limit (wire12552, 28.3 fF) and setup at -68.9 ps
+# through wire12613 and wire12612 (130 and 174 ps each)
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $hold_margin -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 puts "eco $mode $corner $part after, with estimates for the changed nets: [misses]"
 
 # only the cells that repair added or resized move in legalisation
