@@ -35,3 +35,5 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-23,gf_rx,sign-off (whole run of c47fa11),2026-12-23-whole-run-c47fa11.rst,36578,6428,5827,527.3 x 263.8,53.1,-40.4,,,,-16.1,0,0,FAIL on sdc (scan_in window; reverted) and a stale goals row (die 139085 um2 met); open slack clocks electrical levels; ECO route stopped on DRT-1231
 2026-12-24,gf_chan,sign-off (whole run of a530ee3),2026-12-24-whole-run-a530ee3.rst,58010,8217,8805,83.7 x 165.5,66.5,+4.3,,,,-2.4,0,0,OPEN on slack only (one hold endpoint at FF); routing lvs and parasitics pass after the ECO route of every net
 2026-12-24,gf_rx,sign-off (whole run of a530ee3),2026-12-24-whole-run-a530ee3.rst,36578,6428,5919,527.3 x 263.8,53.2,-178.0,,,,-36.2,0,0,OPEN on slack clocks electrical levels; the ECO round routed clean but took setup from -24.1 to -178.0 ps and slew pins from 19 to 49
+2026-12-24,gf_chan,sign-off (run of a4a355e; re-sign-off at ca81b4f),2026-12-24-run-a4a355e.rst,,,8803,83.7 x 165.5,,+6.8,,,,+1.6,0,0,SIGNOFF PASS (27 passed) after the stale pending row was removed; the run's own sign-off failed only on that row
+2026-12-24,gf_rx,sign-off (run of a4a355e),2026-12-24-run-a4a355e.rst,,,,527.3 x 263.8,,-68.9,,,,-4.6,0,,OPEN on slack clocks electrical; drc not read; the ECO round's HB1xp67 wire repeaters took setup from -17.2 to -68.9 ps (fixed in a882e62); machine stopped before the own checks

@@ -4,42 +4,42 @@ gf_rx is the four-panel grant-free multi-beam uplink receiver of an FR2 base sta
 
 <img src="runs/gf_rx_routed.png" width="480" alt="gf_rx routed: four partitions along the south edge, accumulator macros beside them, correlation macros along the north edge"> <img src="runs/gf_chan_routed.png" width="120" alt="gf_chan routed">
 
-Both routed levels are from the whole run of a530ee3, after their ECO rounds.
+Both routed levels pictured are from the whole run of a530ee3, after their ECO rounds; the later run of a4a355e made no picture before its machine stopped.
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and arithmetic in [doc/interface.rst](doc/interface.rst) and each unit in doc/units/. The review findings and the tests that cover them are in [doc/design_review.rst](doc/design_review.rst), what a chip integrator needs in [doc/integration.rst](doc/integration.rst), the runs in [runs/](runs/).
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run, `make signoff` from a clean checkout of **a530ee3** into an empty build folder (runs/2026-12-24-whole-run-a530ee3.rst), gave both levels' sign-off: **SIGNOFF OPEN at gf_chan and at gf_rx**, every miss on the pending list and none outside it. The run went on through its hand-off views (22, read back), own checks, scan and reset simulations and four-instance reports and ended with make's error from the failing own checks (flat timing and clock tree). Commits after a530ee3 (d827ed5, 4d22ba7: clock leaves, the ECO clock session, parasitics in the ECO sessions) have not been through a whole run. **The design is not signed off**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run that went end to end is that of **a530ee3** (runs/2026-12-24-whole-run-a530ee3.rst): SIGNOFF OPEN at both levels, with its own checks, hand-off views and reports. The later run of **a4a355e** (runs/2026-12-24-run-a4a355e.rst; two invocations in one build folder, the first from a clean checkout of e0a2905, which differs only in the ECO annotation guard) reached both levels' GDS: the partition gives **SIGNOFF PASS at gf_chan** (27 checks, re-signed at ca81b4f once a stale pending row was removed), and the top's sign-off read the misses below; its machine stopped before the top's drc, the own checks, the simulations and the reports ended, so the rows marked a530ee3 still come from that run. Commit a882e62 (HB delay cells freed only around hold repair) has not been through a whole run. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass (drc, lvs, routing, parasitics, equiv, gatesim, rtl, mutants, electrical, clocks, ir, power among them); open slack, one hold endpoint | a530ee3 | open |
-| sign-off, gf_rx | SIGNOFF PASS | SIGNOFF OPEN: 25 checks pass (drc, lvs, routing, sdc, rtl, mutants, gatesim, ir, power, macros, goals among them); open slack, clocks, electrical, levels | a530ee3 | open |
-| core_clk setup, SS | slack >= 0 | gf_chan +4.3 ps; gf_rx -178.0 ps (154 endpoints: delay cells that the ECO round's fast-corner hold session put on slow-corner paths; -24.1 ps before the round) | a530ee3 | gf_chan met; gf_rx open |
-| hold, every mode and corner | slack >= 0 | gf_chan -2.4 ps (FF, one endpoint); gf_rx -36.2 ps (FF, 46 endpoints) | a530ee3 | open |
-| slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 49 pins up to 0.671 ns at SS and 5 to 6 pins up to 26.9 fF, after the round's new global route (19 pins before it) | a530ee3 | gf_chan met; gf_rx open |
+| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks | a4a355e (signed at ca81b4f) | closed |
+| sign-off, gf_rx | SIGNOFF PASS | open: slack, clocks, electrical; parasitics, corners, crossings, macros, gatesim, power, exceptions, constrained, sdc, rtl, ir, lvs, routing, mutants, bench, design, equiv, coverage, grid, size, placement, structure, lock pass; drc not read before the stop (passed in a530ee3) | a4a355e | open |
+| core_clk setup, SS | slack >= 0 | gf_chan +6.8 ps; gf_rx -68.9 ps (56 endpoints, through HB1xp67 wire repeaters that the ECO round inserted; -17.2 ps before the round) | a4a355e | gf_chan met; gf_rx open |
+| hold, every mode and corner | slack >= 0 | gf_chan +1.6 ps; gf_rx -4.6 ps (FF, 16 endpoints; -1.5 ps before the round) | a4a355e | gf_chan met; gf_rx open |
+| slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 52 pins up to 0.619 ns at SS and 3 to 4 pins up to 28.3 fF, at the round's HB1xp67 wire repeaters | a4a355e | gf_chan met; gf_rx open |
 | flat timing across the hierarchy | setup and hold >= 0 | func SS setup -178.0 ps (the top's path; partition boundary paths -126.0 to -41.7 ps), func FF hold -36.2 ps, scan_clk hold at the lockup latches -254.4 ps (func SS), shift hold -192.7 ps (SS) and -164.1 ps (FF); every loaded net annotated | a530ee3 | open |
 | clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 919.8 ps, skew 188.3 ps; cfg_clk 694.3 ps; lanes 151.2 to 152.7 ps, skew at most 7.4 ps | a530ee3 | core_clk open; cfg_clk and lanes met |
-| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan 33.1 ps and met; gf_rx 68.0 ps at the divider, 122.7 ps at one u_combine/u_sum register (after the ECO round; before it, 65.5 ps and 120.2 ps at u_combine/u_sum/total_sum_q[20]) | a530ee3 | gf_chan met; gf_rx open |
+| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan met; gf_rx clock-pin slew met (the divider's leaf made a trunk), port skew 62.4 ps at u_combine/u_even/add_old_q[98] (69.1 ps before the round) | a4a355e | gf_chan met; gf_rx port skew open |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 | a530ee3 | met |
 | lane latency | <= 24 core cycles | at most 21.18 | a530ee3 | met |
-| testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | both levels pass: gf_chan 97.0% lines, 95.2% branches, mutants 90%; gf_rx 98.0%, 97.0%, 86.7% | a530ee3 | met |
+| testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | both levels pass (bench, coverage and mutants checks of sign-off); gf_chan 97.0% lines, 95.2% branches, mutants 90%; gf_rx 98.0%, 97.0%, 86.7% | a4a355e (percentages a530ee3) | met |
 | outline | gf_chan <= 13,860 um2, gf_rx <= 139,100 um2 | gf_chan 13,853; gf_rx 139,085 | a530ee3 | met |
 | utilization at start | 58% and 52% | 58.6% and 52.0% | a530ee3 | met |
 | SLVT share | <= 25% | gf_chan 23.4%, gf_rx 14.8%, chip 22.1% | a530ee3 | met |
-| static IR drop | 3% per rail, both levels together | gf_chan alone 0.30%, gf_rx alone 1.61% (sign-off); at most 0.75% at a partition position as a sum of both levels | a530ee3 / c9e6668 | met |
+| static IR drop | 3% per rail, both levels together | gf_chan alone 0.30%, gf_rx alone 1.61% (sign-off); at most 0.80% at a partition position as a sum of both levels | a530ee3 | met |
 | Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 164.9 ps, spread 54.4 ps | a530ee3 | met |
 | scan | every chain shifts end to end | gf_chan 4 chains (8,188 scan flops), gf_rx 19 chains (6,423), partition chains through lockup latches | a530ee3 | met |
 | reset | no control output unknown after reset | RTL and routed netlists pass without a preset | a530ee3 | met |
-| DRC, LVS, routing | clean | both levels clean (the top's DRC on the 287 of 1,431 windows that sign-off draws) | a530ee3 | met |
+| DRC, LVS, routing | clean | gf_chan clean (a4a355e); gf_rx lvs and routing clean (a4a355e), drc clean on the 287 of 1,431 windows that sign-off draws (a530ee3) | a4a355e / a530ee3 | met |
 
 
 ## Status
 
-Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels in a530ee3), DRC, LVS and routing at both levels, scan and reset simulations.
+Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS, run of a4a355e)**, DRC, LVS and routing at both levels, scan and reset simulations.
 
-Open, each in signoff/pending with its figure: the partition's last hold endpoint (-2.4 ps); the top's setup, hold, slew and capacitance after its ECO round, which routes cleanly but repairs hold at the fast corner without seeing slow-corner setup and reroutes every net; the top's port skew and the divider's clock-pin slew; flat timing and core_clk insertion through the hierarchy. Committed after a530ee3 and not yet through a whole run: the top's long clock leaves made trunks and an ECO clock session (d827ed5; clock-pin slew 28.2 ps at global route), and ECO sessions that time with every clock net's parasitics (4d22ba7; their hold matched sign-off to 0.1 ps on the partition's last endpoint).
+Open, each in signoff/pending with its figure: the top's setup, hold, slew and capacitance after its ECO round, whose slow-corner session took freed HB delay cells as wire repeaters (fixed in a882e62, not yet through a run); the top's port skew at one u_combine/u_even register; flat timing and core_clk insertion through the hierarchy.
 
 ## Use
 
