@@ -1,18 +1,18 @@
 name,figure,value
 gf_chan,bench_re_per_cycle,1.412
-gf_chan,cell_area_um2,8803.04
+gf_chan,cell_area_um2,8802.97
 gf_chan,core_area_um2,13337.2
 gf_chan,die_area_um2,13853.2
 gf_chan,excepted_endpoints,488
 gf_chan,exceptions,18
-gf_chan,hold_slack_ns,0.001591
+gf_chan,hold_slack_ns,0.004306
 gf_chan,max_delays_ns,3.1626
 gf_chan,period_ns,0.9042
-gf_chan,power_mw,12.0592
-gf_chan,setup_slack_ns,0.00677
+gf_chan,power_mw,12.0583
+gf_chan,setup_slack_ns,0.006711
 gf_chan,synth_cells,58010
 gf_chan,timed_endpoints,32938
-gf_chan,wire_length_um,228509
+gf_chan,wire_length_um,228526
 gf_rx,bench_re_per_cycle,1.412
 gf_rx,cell_area_um2,5919.23
 gf_rx,core_area_um2,137381

@@ -1,0 +1,74 @@
+Port skew: the top's core_clk chains ended at decoder port registers (trial, not kept)
+===================================================================================
+
+The top's remaining clock miss is port skew at one core_clk port register:
+62.4 ps at SS at ``u_combine/u_even/add_old_q[98]`` in the run of a4a355e,
+122.7 ps at ``u_combine/u_sum/word_sums[46]`` in that of a530ee3 and 62.4 to
+65.3 ps at the head of scan chain 16 (``u_combine/u_even/add_old_q[114]``) in
+that of c47fa11, against 45.2 ps. The func constraints time scan_in and
+scan_out of the top's chains 16 and 17 against core_clk's mean arrival at
+the port registers, so a chain's first and last flops are port registers.
+The stitch (scripts/scan_stitch.tcl) picks them by location. In c47fa11 the
+miss was the head of chain 16; in the run of a882e62 the four ends lay in
+u_combine/u_even, u_combine/u_odd and u_combine/u_sum (table below), the
+modules of the later misses, although whether the registers that missed in
+a530ee3 and a4a355e were chain ends was not read before those runs' build
+folders were lost. The 131 decoder port registers in u_combine/u_output
+make most of the 143 port registers and so set the mean; sign-off names
+only the worst register over the limit (one to three of 143 were over in
+those runs).
+
+Change tried
+------------
+
+In the stitch, where a chain has no lockup latch and the level names output
+ports for its clock, the chain's head and tail are taken out of the
+serpentine order and replaced by the registers that drive those ports
+(through buffers and inverters only), the nearest to the chain's scan_in
+and to its scan_out; the top named ``dec_valid dec_first dec_last
+dec_data*`` for core_clk in flow/gf_rx/global_place.tcl. The cfg_clk chain and
+the partition were left as they were.
+
+Trial
+-----
+
+The top's placement and tree stage (``do-place do-cts``, 4 threads) from the
+floorplan of the run of a882e62 (runs/2026-12-24-run-a882e62.rst), against
+that run's own tree stage as the control. The stitch logged::
+
+  scan stitch: chain 16 begins at u_combine/u_output/dec_data\[8\]$_DFFE_PP_ and ends at u_combine/u_output/dec_data\[9\]$_DFFE_PP_
+  scan stitch: chain 17 begins at u_combine/u_output/dec_data\[10\]$_DFFE_PP_ and ends at u_combine/u_output/dec_data\[4\]$_DFFE_PP_
+
+Clock arrival at SS after the tree, placement parasitics (estimates), from
+a probe script of this trial (not committed)::
+
+                                  control (a882e62)              trial
+  decoder port registers (131)    1017.6 to 1084.3, mean 1040.5  1004.9 to 1066.5, mean 1022.6
+  chain 16 head                   add_old_q[110] (u_even) +4.3   dec_data[8]  -15.3
+  chain 16 tail                   word_sums[55] (u_sum)   -3.7   dec_data[9]  -16.7
+  chain 17 head                   open_sums_q[21] (u_sum) -12.3  dec_data[10] -15.5
+  chain 17 tail                   add_old_q[79] (u_odd)  +19.1   dec_data[4]  -16.6
+  (ps; ends against the decoder registers' mean)
+
+At this stage the control's ends were within 20 ps of the mean as well; the
+misses of the earlier runs appeared only after routing, so the estimate
+neither shows the miss nor its cure. The trial's ends now share the
+decoder registers' leaves, which is the point of the change.
+
+Why it was not kept: the flow's hold repair after the tree stopped after 27
+buffers with ``[WARNING RSZ-0064] Unable to repair all hold checks within
+margin`` (1,943 endpoints with hold violations, worst
+``u_combine/u_even/clear_target_q[5]$_SDFFE_PN0P_/SI`` at -21.4 ps), where
+the control inserted 1,687 hold buffers and ended at +10.0 ps. The path into
+that endpoint starts at the divider register ``u_clocks/divide_q``, which the
+shortened serpentine order now put ahead of a flop of the gated branch of
+u_combine/u_even: its clock arrives at 396 ps and the capturing flop's at
+704 ps at SS. This is the hold gap of about 300 ps that gf_rx plan (section Clock
+trees) and the design review (finding R24) foresee for the divider in the
+middle of a chain, and which they meet by making the divider the last flop
+of chain 16; the
+current stitch does not do that, and a divider at a chain's end would itself
+be a port register some 300 ps early. Placing the divider (ahead of a
+decoder register that ends the chain, with its hold delay, or off the
+chains, which finding R24 names as the alternative) was not tried
+in this session.

@@ -4,24 +4,24 @@ gf_rx is the four-panel grant-free multi-beam uplink receiver of an FR2 base sta
 
 <img src="runs/gf_rx_routed.png" width="480" alt="gf_rx routed: four partitions along the south edge, accumulator macros beside them, correlation macros along the north edge"> <img src="runs/gf_chan_routed.png" width="120" alt="gf_chan routed">
 
-Both routed levels pictured are from the whole run of a530ee3, after their ECO rounds; the later run of a4a355e made no picture before its machine stopped.
+Both routed levels pictured are from the whole run of a530ee3, after their ECO rounds; the later runs made no picture (a4a355e: its machine stopped; a882e62: cut short before the top was routed).
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and arithmetic in [doc/interface.rst](doc/interface.rst) and each unit in doc/units/. The review findings and the tests that cover them are in [doc/design_review.rst](doc/design_review.rst), what a chip integrator needs in [doc/integration.rst](doc/integration.rst), the runs in [runs/](runs/).
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run that went end to end is that of **a530ee3** (runs/2026-12-24-whole-run-a530ee3.rst): SIGNOFF OPEN at both levels, with its own checks, hand-off views and reports. The later run of **a4a355e** (runs/2026-12-24-run-a4a355e.rst; two invocations in one build folder, the first from a clean checkout of e0a2905, which differs only in the ECO annotation guard) reached both levels' GDS: the partition gives **SIGNOFF PASS at gf_chan** (27 checks, re-signed at ca81b4f once a stale pending row was removed), and the top's sign-off read the misses below; its machine stopped before the top's drc, the own checks, the simulations and the reports ended, so the rows marked a530ee3 still come from that run. Commit a882e62 (HB delay cells freed only around hold repair) has not been through a whole run. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run that went end to end is that of **a530ee3** (runs/2026-12-24-whole-run-a530ee3.rst): SIGNOFF OPEN at both levels, with its own checks, hand-off views and reports. The later run of **a4a355e** (runs/2026-12-24-run-a4a355e.rst; two invocations in one build folder, the first from a clean checkout of e0a2905, which differs only in the ECO annotation guard) reached both levels' GDS: the partition gives **SIGNOFF PASS at gf_chan** (27 checks, re-signed at ca81b4f once a stale pending row was removed), and the top's sign-off read the misses below; its machine stopped before the top's drc, the own checks, the simulations and the reports ended, so the rows marked a530ee3 still come from that run. The run of **a882e62** (runs/2026-12-24-run-a882e62.rst), `make signoff` in one invocation from a clean checkout into an empty build folder, gave **SIGNOFF PASS at gf_chan** (27 checks) and was stopped after the top's clock tree, before the top was routed, so a882e62's fix to the top's ECO round (HB delay cells freed only around hold repair) has not reached a routed top. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks | a4a355e (signed at ca81b4f) | closed |
+| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from one `make signoff` invocation on a clean checkout (also in the run of a4a355e, signed again at ca81b4f) | a882e62 | closed |
 | sign-off, gf_rx | SIGNOFF PASS | open: slack, clocks, electrical; parasitics, corners, crossings, macros, gatesim, power, exceptions, constrained, sdc, rtl, ir, lvs, routing, mutants, bench, design, equiv, coverage, grid, size, placement, structure, lock pass; drc not read before the stop (passed in a530ee3) | a4a355e | open |
-| core_clk setup, SS | slack >= 0 | gf_chan +6.8 ps; gf_rx -68.9 ps (56 endpoints, through HB1xp67 wire repeaters that the ECO round inserted; -17.2 ps before the round) | a4a355e | gf_chan met; gf_rx open |
-| hold, every mode and corner | slack >= 0 | gf_chan +1.6 ps; gf_rx -4.6 ps (FF, 16 endpoints; -1.5 ps before the round) | a4a355e | gf_chan met; gf_rx open |
+| core_clk setup, SS | slack >= 0 | gf_chan +6.7 ps (a882e62); gf_rx -68.9 ps (56 endpoints, through HB1xp67 wire repeaters that the ECO round inserted; -17.2 ps before the round) | a4a355e | gf_chan met; gf_rx open |
+| hold, every mode and corner | slack >= 0 | gf_chan +4.3 ps (a882e62); gf_rx -4.6 ps (FF, 16 endpoints; -1.5 ps before the round) | a4a355e | gf_chan met; gf_rx open |
 | slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 52 pins up to 0.619 ns at SS and 3 to 4 pins up to 28.3 fF, at the round's HB1xp67 wire repeaters | a4a355e | gf_chan met; gf_rx open |
 | flat timing across the hierarchy | setup and hold >= 0 | func SS setup -178.0 ps (the top's path; partition boundary paths -126.0 to -41.7 ps), func FF hold -36.2 ps, scan_clk hold at the lockup latches -254.4 ps (func SS), shift hold -192.7 ps (SS) and -164.1 ps (FF); every loaded net annotated | a530ee3 | open |
 | clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 919.8 ps, skew 188.3 ps; cfg_clk 694.3 ps; lanes 151.2 to 152.7 ps, skew at most 7.4 ps | a530ee3 | core_clk open; cfg_clk and lanes met |
-| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan met; gf_rx clock-pin slew met (the divider's leaf made a trunk), port skew 62.4 ps at u_combine/u_even/add_old_q[98] (69.1 ps before the round) | a4a355e | gf_chan met; gf_rx port skew open |
+| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan met; gf_rx clock-pin slew met (the divider's leaf made a trunk), port skew 62.4 ps at u_combine/u_even/add_old_q[98] (69.1 ps before the round; chain ends at decoder registers tried at the tree stage and not kept, runs/2026-12-24-port-skew-chain-ends.rst) | a4a355e | gf_chan met; gf_rx port skew open |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 | a530ee3 | met |
 | lane latency | <= 24 core cycles | at most 21.18 | a530ee3 | met |
 | testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | both levels pass (bench, coverage and mutants checks of sign-off); gf_chan 97.0% lines, 95.2% branches, mutants 90%; gf_rx 98.0%, 97.0%, 86.7% | a4a355e (percentages a530ee3) | met |
@@ -37,9 +37,9 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 
 ## Status
 
-Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS, run of a4a355e)**, DRC, LVS and routing at both levels, scan and reset simulations.
+Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS from one `make signoff` invocation on a clean checkout of a882e62)**, DRC, LVS and routing at both levels, scan and reset simulations.
 
-Open, each in signoff/pending with its figure: the top's setup, hold, slew and capacitance after its ECO round, whose slow-corner session took freed HB delay cells as wire repeaters (fixed in a882e62, not yet through a run); the top's port skew at one u_combine/u_even register; flat timing and core_clk insertion through the hierarchy.
+Open, each in signoff/pending with its figure: the top's setup, hold, slew and capacitance after its ECO round, whose slow-corner session took freed HB delay cells as wire repeaters (fixed in a882e62, not yet through a run); the top's port skew at one u_combine/u_even register (the branch in which the stitch, by location, put ends of the top's core_clk scan chains in the run of a882e62); flat timing and core_clk insertion through the hierarchy.
 
 ## Use
 
