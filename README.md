@@ -4,7 +4,7 @@ gf_rx is the four-panel grant-free multi-beam uplink receiver of an FR2 base sta
 
 <img src="runs/gf_rx_routed.png" width="480" alt="gf_rx routed: four partitions along the south edge, accumulator macros beside them, correlation macros along the north edge"> <img src="runs/gf_chan_routed.png" width="120" alt="gf_chan routed">
 
-Both routed levels pictured are from the whole run of a530ee3, after their ECO rounds; the later runs made no picture (a4a355e: its machine stopped; a882e62: cut short before the top was routed).
+The routed top pictured is from the whole run of a530ee3, after its ECO round (the later runs routed no top that could be pictured: a4a355e's machine stopped, a882e62 was stopped before the top's route); the routed partition is from the run of a882e62, after its ECO round (scripts/layout_image.tcl).
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and arithmetic in [doc/interface.rst](doc/interface.rst) and each unit in doc/units/. The review findings and the tests that cover them are in [doc/design_review.rst](doc/design_review.rst), what a chip integrator needs in [doc/integration.rst](doc/integration.rst), the runs in [runs/](runs/).
 
