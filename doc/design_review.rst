@@ -130,7 +130,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - R24
      - low
      - The divider register's clock arrives at about 196 ps, 361 ps ahead of the core leaves, and the plan does not say whether the register is on a chain. In the middle of chain 16 or 17 the path from it to the next flop fails hold in mode shift by about 300 ps, although the plan says that no chain needs a lockup latch.
-     - The divider is the last flop of chain 16, where the path into it meets hold and it drives only the scan output, or it stays off the chains.
+     - The divider is the last flop of chain 16, where the path into it meets hold and it drives only the scan output, or it stays off the chains. The plan takes the second: at the end of chain 16 the divider is a port register about 300 ps from the port registers' mean arrival, against 45.2 ps of port skew.
      - scan shift simulation through chain 16, hold in mode shift at FF
    * - R25
      - low

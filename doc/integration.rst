@@ -437,7 +437,7 @@ Each partition chain enters through a lockup latch (DLLx1, open while scan_clk i
      - 98
      - true
 
-Each partition has 8,188 scan flops and the top 6,423 of its own. The longest chain has 3,163 flops, so one shift takes about 31.6 us at 100 MHz. The 13 flops with an asynchronous reset in each partition (its reset flop and three two-stage synchronizers in each lane receiver) and the four stages of the top's two reset synchronizers are not scan flops and lie on no chain. In mode shift scan_mode takes rst_n around the core reset synchronizer to the core registers. The shift of every chain is simulated on the netlists (make scan-sim). In the closing run every chain of both levels shifted end to end on the routed netlists, the partition chains through their lockup latches, and each chain delayed its pattern by its flop count. In mode func scan_en holds SE at 0, so no flop takes a latch's output, and make check-scan-enable shows that each latch feeds SI pins alone. No pattern is captured through the functional logic, and no fault coverage has been measured.
+Each partition has 8,188 scan flops and the top 6,423 of its own. The longest chain has 3,163 flops, so one shift takes about 31.6 us at 100 MHz. The 13 flops with an asynchronous reset in each partition (its reset flop and three two-stage synchronizers in each lane receiver) and the four stages of the top's two reset synchronizers are not scan flops and lie on no chain. From the commit after the run of a882e62 the cfg_clk divider (u_clocks/divide_q) is not a scan flop either (design review R24), the top has 6,422 scan flops of its own, and the top's core_clk chains 16 and 17 begin and end at decoder output registers (u_combine/u_output), so that their scan ports are timed against the decoder registers' clock arrival. In mode shift scan_mode takes rst_n around the core reset synchronizer to the core registers. The shift of every chain is simulated on the netlists (make scan-sim). In the closing run every chain of both levels shifted end to end on the routed netlists, the partition chains through their lockup latches, and each chain delayed its pattern by its flop count. In mode func scan_en holds SE at 0, so no flop takes a latch's output, and make check-scan-enable shows that each latch feeds SI pins alone. No pattern is captured through the functional logic, and no fault coverage has been measured.
 
 The partition abstract
 ----------------------

@@ -269,7 +269,7 @@ Each lane clock enters at the south edge straight below its partition pin, passe
 
 In mode shift every clock mux selects scan_clk: the top's core and cfg muxes, each partition's u_clock_mux and its two lane muxes. scan_clk runs beside the core_clk trunk along the same path to each partition's scan_clk pin and to the top's mux, and it is matched to core_clk within 5 ps at every mux. The trees behind the muxes are the ones built for mode func. The cfg mux's scan input keeps the shift balance delay cells, which stand in for the divider. In the second pass scan_clk reached u_chan0's deskew registers at 639 ps and the top's u_registers at 1,033 ps, and flat hold in this mode missed by 252.2 ps on 524 endpoints. The budget keeps every core and cfg tree within 50 ps of the top's core tree in mode shift. In mode func a partition's tree lies at most about 23 ps from the top's core tree (every top sink within 15 ps of the partition leaves' mean, and one pin up to 7.5 ps from the mean of the four at 10 ps of spread). With 5 ps at each of two muxes, two trees are then at most about 33 ps apart in mode shift. The lane trees are shallower and lead the core trees in this mode. The shift paths from a lane tree end at the synchronizers' first stages and the deskew registers, whose functional inputs the partition's shift constraints take out of hold, and every other path between trees is repaired for hold.
 
-Every chain stays on one tree (partition chains 0 and 1 on core_clk, 2 and 3 on the lane clocks, top chains 16 and 17 on core_clk and 18 on cfg_clk). Scan insertion replaces every flop by a scan flop except the reset synchronizers' stages, so the divider register (u_clocks/divide_q) is a scan flop, and the stitch places it by location on chain 16 or 17. In the netlist of 7a195c5 it lies inside a chain, between two flops of u_combine/u_sum. Its clock arrives at about 196 ps, 361 ps ahead of the core leaves, so the path from it to a following flop fails hold in mode shift by about 300 ps. The stitch must therefore make it the last flop of chain 16. The path into it then meets hold, because its clock is early, and it drives only scan_out[16]. With the divider there, no chain needs a lockup latch.
+Every chain stays on one tree (partition chains 0 and 1 on core_clk, 2 and 3 on the lane clocks, top chains 16 and 17 on core_clk and 18 on cfg_clk). Scan insertion replaces every flop by a scan flop except the reset synchronizers' stages and the divider register (u_clocks/divide_q), which stays off the chains (design review R24). Its clock arrives at about 196 ps, 361 ps ahead of the core leaves, so inside a chain the path from it to the following flop fails hold in mode shift by about 300 ps, on the output net that also feeds the cfg clock mux (in a trial with the divider inside a chain, the flow's hold repair stopped early with that path as its worst). At the end of chain 16 it would be a port register (scan_out[16] is timed in mode func) about 300 ps from the port registers' mean, against the 45.2 ps of port skew. The divider's phase copy (phase_q) stays a scan flop. The top's core_clk chains 16 and 17 begin and end at decoder output registers (u_combine/u_output), the nearest to each chain's scan ports, since the decoder registers make 131 of the 143 port registers and so set the mean against which port skew is counted; an end elsewhere (the gated branches of u_combine/u_even and u_combine/u_odd, or u_combine/u_sum) missed port skew after routing in the earlier runs. With the divider off the chains, no top chain needs a lockup latch.
 
 The top's scan ports stand on the west edge with scan_clk, scan_en and scan_mode. The tester's timing counts from scan_clk's mean arrival at the 10 ns period. Every input, scan_in included, changes 1,000 to 4,000 ps after that edge, and every output, scan_out included, is strobed 6,000 to 8,000 ps after it, so 40% of the period lies outside the block either way. The shift constraints carry this timing as input delays of -min 1,000 and -max 4,000 ps and output delays of -min 2,000 and -max 4,000 ps.
 

@@ -118,7 +118,7 @@ $(chan)/2_floorplan.odb: $(chan)/1_synth.odb $(call content,constraints/gf_chan_
 	cp constraints/gf_chan_func.sdc $(chan)/1_2_yosys.sdc
 	$(call orfs,gf_chan) do-1_synth do-floorplan
 
-$(chan)/3_place.odb: $(chan)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl)
+$(chan)/3_place.odb: $(chan)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl scripts/driver_chain.tcl)
 	$(call orfs,gf_chan) do-place
 
 # the flow repairs mode func; hold in mode shift is repaired after it
@@ -177,7 +177,7 @@ $(rx)/2_floorplan.odb: $(rx)/1_synth.odb $(call content,constraints/gf_rx_func.s
 	cp constraints/gf_rx_func.sdc $(rx)/1_2_yosys.sdc
 	$(call orfs,gf_rx) do-1_synth do-floorplan
 
-$(rx)/3_place.odb: $(rx)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl flow/gf_rx/global_place.tcl)
+$(rx)/3_place.odb: $(rx)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl scripts/driver_chain.tcl flow/gf_rx/global_place.tcl)
 	$(call orfs,gf_rx) do-place
 
 # the cfg_clk/core_clk crossings' hold and shift-mode hold after the tree,

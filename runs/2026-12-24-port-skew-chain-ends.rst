@@ -72,3 +72,40 @@ be a port register some 300 ps early. Placing the divider (ahead of a
 decoder register that ends the chain, with its hold delay, or off the
 chains, which finding R24 names as the alternative) was not tried
 in this session.
+
+Second trial: the divider off the chains
+----------------------------------------
+
+The stitch's choice of ends stays as above; in addition the divider register
+``u_clocks/divide_q`` stays off the chains, the second fix that finding R24
+names: scan_swap.tcl leaves the flops named by SCAN_OFF_CHAIN (the top names
+``u_clocks/divide_q*``) unswapped, and the plan
+now says so (section Clock trees). Why the first trial's hold repair stopped
+early was not found; its worst endpoint was the flop after the divider,
+whose path leaves the divider's output net, the net that also feeds the cfg
+clock mux. At the end of a chain the divider would instead be a port
+register about 300 ps from the port registers' mean.
+
+The top's floorplan, placement (4 threads) and tree stage from the synthesis
+of the run of a882e62, then the tree stage again with the top's four hold
+sessions, global route and route (8 threads), in a build folder of their
+own beside the partition of that run. The flow logged::
+
+  scan swap: 6422 flops replaced by SDFH
+  scan swap: u_clocks/divide_q$_SDFF_PN0_ stays off the chains
+  scan stitch: chain 16 begins at u_combine/u_output/dec_data\[8\]$_DFFE_PP_ and ends at u_combine/u_output/dec_data\[5\]$_DFFE_PP_
+  scan stitch: chain 17 begins at u_combine/u_output/dec_data\[4\]$_DFFE_PP_ and ends at u_combine/u_output/dec_data\[9\]$_DFFE_PP_
+
+At the tree stage (4 threads, before the hold sessions; SS, placement
+parasitics, estimates)::
+
+                                  control (a882e62)              second trial
+  hold repair after the tree      1,687 buffers, +10.0 ps        1,498 buffers, +10.0 ps, no RSZ-0064
+  decoder port registers (131)    1017.6 to 1084.3, mean 1040.5  1005.8 to 1057.9, mean 1022.8
+  chain ends against that mean    -12.3 to +19.1 ps              -11.6 to -11.4 ps
+
+At global route (the flow's repair, 8 threads)::
+
+                                  run of a882e62 (continued)     second trial
+  setup after repair              -21.3 ps (498 endpoints)       +2.1 ps
+  hold after repair               -53.8 ps, 1 hold buffer        +2.4 ps (RSZ-0064 against the 10 ps margin), 6 hold buffers

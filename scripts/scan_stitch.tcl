@@ -1,3 +1,5 @@
+source $::env(PROJECT_DIR)/scripts/driver_chain.tcl
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -94,6 +96,47 @@ proc drop_unloaded {net} {
   }
 }
 
+# registers that drive the named output ports, each through buffers and
+# inverters alone, found from the port back to the first sequential cell
+proc port_registers {patterns} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} {
+      continue
+    }
+    set matched 0
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        set matched 1
+      }
+    }
+    if {!$matched} {
+      continue
+    }
+    set chain [driver_chain [$bterm getNet]]
+    if {[llength $chain] && [[[lindex $chain end] getMaster] isSequential]} {
+      lappend found [lindex $chain end]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# the member of a list nearest to a port
+proc nearest {insts bterm} {
+  lassign [[$bterm getBBox] ll] px py
+  set best ""
+  set distance ""
+  foreach inst [lsort $insts] {
+    lassign [$inst getLocation] x y
+    set d [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance eq "" || $d < $distance} {
+      set best $inst
+      set distance $d
+    }
+  }
+  return $best
+}
+
 set buffer_master [$db findMaster $::env(SCAN_PORT_BUFFER)]
 set report {}
 
@@ -119,6 +162,35 @@ foreach domain $planned {
   set count [llength $chains]
   set total [llength $flops]
 
+  # A chain without a lockup latch begins and ends at port registers of its
+  # clock: its scan_in and scan_out are timed against that clock's mean
+  # arrival at the port registers, and a chain end elsewhere in the tree
+  # counts in the port skew. Where the level names output ports for this
+  # by clock (::scan_end_ports), each such chain's two ends are taken from the
+  # registers that drive those ports, the nearest to its scan_in and to its
+  # scan_out, out of their places in the serpentine order.
+  set ends {}
+  if {[info exists ::scan_end_ports] && [dict exists $::scan_end_ports $domain] && $latch_master eq "NULL"} {
+    set end_ports [dict get $::scan_end_ports $domain]
+    set candidates [lmap inst [port_registers $end_ports] {
+      if {$inst ni $flops} continue
+      set inst
+    }]
+    foreach chain $chains {
+      foreach {port role} [list "scan_in\[$chain\]" head "scan_out\[$chain\]" tail] {
+        set inst [nearest $candidates [$block findBTerm $port]]
+        if {$inst eq ""} {
+          error "scan stitch: no register of $domain drives the ports $end_ports for the $role of chain $chain"
+        }
+        dict set ends $chain $role $inst
+        set candidates [lsearch -all -inline -not -exact $candidates $inst]
+        set at [lsearch -exact $flops $inst]
+        set flops [lreplace $flops $at $at]
+      }
+    }
+    set total [llength $flops]
+  }
+
   foreach chain $chains part [lsearch -all [lrepeat $count x] x] {
     set first [expr {$part * $total / $count}]
     set last [expr {($part + 1) * $total / $count - 1}]
@@ -130,6 +202,10 @@ foreach domain $planned {
     while {$end > 0 && [string match *stage1_q* [[lindex $members $end] getName]]} {
       set members [lreplace $members $end-1 $end [lindex $members $end] [lindex $members $end-1]]
       incr end -1
+    }
+    if {[dict exists $ends $chain]} {
+      set members [list [dict get $ends $chain head] {*}$members [dict get $ends $chain tail]]
+      puts "scan stitch: chain $chain begins at [[dict get $ends $chain head] getName] and ends at [[dict get $ends $chain tail] getName]"
     }
 
     # scan_in through a port buffer to the first SI

@@ -5,10 +5,23 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # swap every DFFHQN for the SDFH of its drive and flavour
 # the reset synchronizers keep their asynchronous flops, which have no scan twin
+# a level may leave named flops off the chains (SCAN_OFF_CHAIN, patterns)
+set off_chain [expr {[info exists ::env(SCAN_OFF_CHAIN)] ? $::env(SCAN_OFF_CHAIN) : {}}]
 set swapped 0
+set kept {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^DFFHQNx([0-9])_ASAP7_75t_(L|R|SL)$} [$master getName] -> drive flavour]} {
+    continue
+  }
+  set skip 0
+  foreach pattern $off_chain {
+    if {[string match $pattern [$inst getName]]} {
+      set skip 1
+    }
+  }
+  if {$skip} {
+    lappend kept [$inst getName]
     continue
   }
 
@@ -41,3 +54,9 @@ sta::clear_sta
 read_sdc $::env(GF_SDC_FILE)
 
 puts "scan swap: $swapped flops replaced by SDFH"
+if {[llength $off_chain] && ![llength $kept]} {
+  error "scan swap: no flop matches SCAN_OFF_CHAIN ($off_chain)"
+}
+foreach name $kept {
+  puts "scan swap: $name stays off the chains"
+}

@@ -71,4 +71,11 @@ export SCAN_CHAINS      = 16 core_clk 17 core_clk 18 cfg_clk
 export SCAN_PORT_BUFFER = BUFx4_ASAP7_75t_L
 export SCAN_PINS_FREE   = 1
 
+# the divider stays off the chains (design review R24): its clock arrives
+# some 300 ps ahead of the core leaves, so inside a chain the path from it
+# fails hold by about that much, on the net that also feeds the cfg clock
+# mux, and at a chain's end it would be a port register that far from the
+# port registers' mean
+export SCAN_OFF_CHAIN   = u_clocks/divide_q*
+
 include $(project)/flow/targets.mk

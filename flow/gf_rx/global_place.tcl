@@ -4,6 +4,8 @@
 # logic up to 90 um from the pins, so that the SRAM clock joined a leaf that
 # far away, arrived some 150 ps after the registers at the fast corner, and
 # the hold delay on wd_in then missed setup at the slow corner.
+source $::env(PROJECT_DIR)/scripts/driver_chain.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set moved 0
@@ -25,30 +27,7 @@ foreach macro [$block getInsts] {
     }
 
     # from the pin back through single-input cells to the register
-    set chain {}
-    set net [$pin getNet]
-    while {$net ne "NULL"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver [$iterm getInst]
-        }
-      }
-      if {$driver eq ""} {
-        break
-      }
-      lappend chain $driver
-      if {[[$driver getMaster] isSequential]} {
-        break
-      }
-      set inputs [lmap iterm [$driver getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
-      }]
-      if {[llength $inputs] != 1} {
-        break
-      }
-      set net [[lindex $inputs 0] getNet]
-    }
+    set chain [driver_chain [$pin getNet]]
     if {![llength $chain] || ![[[lindex $chain end] getMaster] isSequential]} {
       error "write registers: [$macro getName]/[[$pin getMTerm] getName] is not driven through buffers by a register"
     }
@@ -86,5 +65,14 @@ foreach buffer $buffers {
   odb::dbNet_destroy $output
 }
 puts "write registers: [llength $buffers] buffers removed"
+
+# The top's core_clk chains begin and end at the decoder port registers,
+# which make 131 of the 143 port registers and so set the mean arrival that
+# sign-off's port skew is counted from. In the run of c47fa11 the head of
+# chain 16, picked by location in the gated branch of u_combine/u_even,
+# missed port skew after routing; in the run of a882e62 the four ends lay in
+# u_combine/u_even, u_odd and u_sum, the modules of every later miss. The
+# cfg_clk chain's ends passed and stay where the order puts them.
+set ::scan_end_ports {core_clk {dec_valid dec_first dec_last dec_data*}}
 
 source $::env(PROJECT_DIR)/scripts/scan_stitch.tcl
