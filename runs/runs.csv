@@ -39,3 +39,4 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-24,gf_rx,sign-off (run of a4a355e),2026-12-24-run-a4a355e.rst,,,,527.3 x 263.8,,-68.9,,,,-4.6,0,,OPEN on slack clocks electrical; drc not read; the ECO round's HB1xp67 wire repeaters took setup from -17.2 to -68.9 ps (fixed in a882e62); machine stopped before the own checks
 2026-12-24,gf_chan,sign-off (run of a882e62; one invocation from a clean checkout),2026-12-24-run-a882e62.rst,,,8803,83.7 x 165.5,,+6.7,,,,+4.3,0,0,SIGNOFF PASS (27 passed)
 2026-12-24,gf_rx,tree (run of a882e62; stopped before the top's route),2026-12-24-run-a882e62.rst,,,,527.3 x 263.8,,,,,,+10.0,,,hold is the flow's estimate after its repair after the tree (1687 buffers); not routed in this run
+2026-12-24,gf_rx,sign-off (run of a882e62 continued at 3775f0f),2026-12-24-run-a882e62.rst,36578,,5863,527.3 x 263.8,,-41.9,,,,+3.5,0,0,OPEN on slack clocks electrical; no HB wire repeater in the ECO round; setup -24.9 ps at the probe and -41.9 ps after the reroute; 5 slew pins; port skew 72.7 ps at the head of chain 16

@@ -4,24 +4,24 @@ gf_rx is the four-panel grant-free multi-beam uplink receiver of an FR2 base sta
 
 <img src="runs/gf_rx_routed.png" width="480" alt="gf_rx routed: four partitions along the south edge, accumulator macros beside them, correlation macros along the north edge"> <img src="runs/gf_chan_routed.png" width="120" alt="gf_chan routed">
 
-The routed top pictured is from the whole run of a530ee3, after its ECO round (the later runs routed no top that could be pictured: a4a355e's machine stopped, a882e62 was stopped before the top's route); the routed partition is from the run of a882e62, after its ECO round (scripts/layout_image.tcl).
+Both pictures are from the run of a882e62, after each level's ECO round (scripts/layout_image.tcl).
 
 The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and arithmetic in [doc/interface.rst](doc/interface.rst) and each unit in doc/units/. The review findings and the tests that cover them are in [doc/design_review.rst](doc/design_review.rst), what a chip integrator needs in [doc/integration.rst](doc/integration.rst), the runs in [runs/](runs/).
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run that went end to end is that of **a530ee3** (runs/2026-12-24-whole-run-a530ee3.rst): SIGNOFF OPEN at both levels, with its own checks, hand-off views and reports. The later run of **a4a355e** (runs/2026-12-24-run-a4a355e.rst; two invocations in one build folder, the first from a clean checkout of e0a2905, which differs only in the ECO annotation guard) reached both levels' GDS: the partition gives **SIGNOFF PASS at gf_chan** (27 checks, re-signed at ca81b4f once a stale pending row was removed), and the top's sign-off read the misses below; its machine stopped before the top's drc, the own checks, the simulations and the reports ended, so the rows marked a530ee3 still come from that run. The run of **a882e62** (runs/2026-12-24-run-a882e62.rst), `make signoff` in one invocation from a clean checkout into an empty build folder, gave **SIGNOFF PASS at gf_chan** (27 checks) and was stopped after the top's clock tree, before the top was routed, so a882e62's fix to the top's ECO round (HB delay cells freed only around hold repair) has not reached a routed top. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest run is that of **a882e62** (runs/2026-12-24-run-a882e62.rst): `make signoff` from a clean checkout into an empty build folder, which gave **SIGNOFF PASS at gf_chan** (27 checks) and stopped after the top's tree at the end of a session; the same checkout, brought to 3775f0f (later commits change no flow input), and the same build folder then ran `make signoff` again, which by its inputs' checksums went on from the top's global route, signed the partition again (PASS) and routed, repaired and signed the top: **SIGNOFF OPEN at gf_rx** on slack (setup -41.9 ps), electrical (5 slew pins) and clocks (port skew 72.7 ps), every other check passing. Its own checks, hand-off views and reports were still running when these figures were committed (the record says what ended). The rows marked a530ee3 come from the last run whose own checks and reports ended. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from one `make signoff` invocation on a clean checkout (also in the run of a4a355e, signed again at ca81b4f) | a882e62 | closed |
-| sign-off, gf_rx | SIGNOFF PASS | open: slack, clocks, electrical; parasitics, corners, crossings, macros, gatesim, power, exceptions, constrained, sdc, rtl, ir, lvs, routing, mutants, bench, design, equiv, coverage, grid, size, placement, structure, lock pass; drc not read before the stop (passed in a530ee3) | a4a355e | open |
-| core_clk setup, SS | slack >= 0 | gf_chan +6.7 ps (a882e62); gf_rx -68.9 ps (56 endpoints, through HB1xp67 wire repeaters that the ECO round inserted; -17.2 ps before the round) | a4a355e | gf_chan met; gf_rx open |
-| hold, every mode and corner | slack >= 0 | gf_chan +4.3 ps (a882e62); gf_rx -4.6 ps (FF, 16 endpoints; -1.5 ps before the round) | a4a355e | gf_chan met; gf_rx open |
-| slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 52 pins up to 0.619 ns at SS and 3 to 4 pins up to 28.3 fF, at the round's HB1xp67 wire repeaters | a4a355e | gf_chan met; gf_rx open |
+| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from one `make signoff` invocation on a clean checkout, and again at 3775f0f in the continued run (also in the run of a4a355e) | a882e62 | closed |
+| sign-off, gf_rx | SIGNOFF PASS | open: slack, clocks, electrical; lock, size, design, structure, placement, bench, equiv, coverage, grid, parasitics, corners, crossings, macros, gatesim, power, exceptions, constrained, sdc, rtl, mutants, ir, lvs, routing pass; drc clean on the 287 of 1,431 windows that sign-off draws | a882e62 | open |
+| core_clk setup, SS | slack >= 0 | gf_chan +6.7 ps; gf_rx -41.9 ps (37 endpoints, u_chan0/rx_state[1] to u_lockstep/rx_skip[0]; -24.9 ps before the ECO round, whose reroute cost 42 ps) | a882e62 | gf_chan met; gf_rx open |
+| hold, every mode and corner | slack >= 0 | gf_chan +4.3 ps; gf_rx met in every mode and corner after the ECO round (-6.2 ps before it) | a882e62 | met |
+| slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 5 pins up to 0.378 ns at SS and 1 at TT (22 before the ECO round), capacitance met | a882e62 | gf_chan met; gf_rx slew open |
 | flat timing across the hierarchy | setup and hold >= 0 | func SS setup -178.0 ps (the top's path; partition boundary paths -126.0 to -41.7 ps), func FF hold -36.2 ps, scan_clk hold at the lockup latches -254.4 ps (func SS), shift hold -192.7 ps (SS) and -164.1 ps (FF); every loaded net annotated | a530ee3 | open |
 | clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 919.8 ps, skew 188.3 ps; cfg_clk 694.3 ps; lanes 151.2 to 152.7 ps, skew at most 7.4 ps | a530ee3 | core_clk open; cfg_clk and lanes met |
-| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan met; gf_rx clock-pin slew met (the divider's leaf made a trunk), port skew 62.4 ps at u_combine/u_even/add_old_q[98] (69.1 ps before the round; chain ends at decoder registers tried at the tree stage and not kept, runs/2026-12-24-port-skew-chain-ends.rst) | a4a355e | gf_chan met; gf_rx port skew open |
+| clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan met; gf_rx clock-pin slew met, port skew 72.7 ps at u_combine/u_even/add_old_q[110], the head of scan chain 16 (fix after this run: chain ends at decoder registers, divider off the chains; within 11.6 ps of the mean at the tree stage, not yet routed, runs/2026-12-24-port-skew-chain-ends.rst) | a882e62 | gf_chan met; gf_rx port skew open |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 | a530ee3 | met |
 | lane latency | <= 24 core cycles | at most 21.18 | a530ee3 | met |
 | testbench, coverage, mutants | bench passes; 90% lines and branches; mutant bars | both levels pass (bench, coverage and mutants checks of sign-off); gf_chan 97.0% lines, 95.2% branches, mutants 90%; gf_rx 98.0%, 97.0%, 86.7% | a4a355e (percentages a530ee3) | met |
@@ -32,14 +32,14 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 | Gray pointer buses | <= 450 ps, spread <= 100 ps | at most 164.9 ps, spread 54.4 ps | a530ee3 | met |
 | scan | every chain shifts end to end | gf_chan 4 chains (8,188 scan flops), gf_rx 19 chains (6,423), partition chains through lockup latches | a530ee3 | met |
 | reset | no control output unknown after reset | RTL and routed netlists pass without a preset | a530ee3 | met |
-| DRC, LVS, routing | clean | gf_chan clean (a4a355e); gf_rx lvs and routing clean (a4a355e), drc clean on the 287 of 1,431 windows that sign-off draws (a530ee3) | a4a355e / a530ee3 | met |
+| DRC, LVS, routing | clean | gf_chan clean; gf_rx lvs and routing clean, drc clean on the 287 of 1,431 windows that sign-off draws | a882e62 | met |
 
 
 ## Status
 
 Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS from one `make signoff` invocation on a clean checkout of a882e62)**, DRC, LVS and routing at both levels, scan and reset simulations.
 
-Open, each in signoff/pending with its figure: the top's setup, hold, slew and capacitance after its ECO round, whose slow-corner session took freed HB delay cells as wire repeaters (fixed in a882e62, not yet through a run); the top's port skew at one u_combine/u_even register (the branch in which the stitch, by location, put ends of the top's core_clk scan chains in the run of a882e62); flat timing and core_clk insertion through the hierarchy.
+Open, each in signoff/pending with its figure: the top's setup (-41.9 ps) and five slew pins after its ECO round, whose sessions repair to no margin while the reroute costs 42 to 52 ps; the top's port skew at the head of a core_clk scan chain in the gated branch of u_combine/u_even (the fix, chain ends at decoder registers and the divider off the chains, is in the flow from the commit after the run of a882e62 and has not been through a routed sign-off); flat timing and core_clk insertion through the hierarchy.
 
 ## Use
 
