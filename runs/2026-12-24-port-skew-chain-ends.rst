@@ -109,3 +109,27 @@ At global route (the flow's repair, 8 threads)::
                                   run of a882e62 (continued)     second trial
   setup after repair              -21.3 ps (498 endpoints)       +2.1 ps
   hold after repair               -53.8 ps, 1 hold buffer        +2.4 ps (RSZ-0064 against the 10 ps margin), 6 hold buffers
+
+The trial's detailed route (8 threads, beside the continued run of a882e62
+and its sign-off) ended with no violation, and its final report was run
+again after a stop. Sign-off's checks on that routed top, before any ECO
+round (``signoff run signoff/gf_rx.toml --only clocks`` and ``--only
+timing``, each with an --out of its own)::
+
+  port_skew/func/SS/core_clk: 0.034909 ns (at most 0.04521), u_combine/u_output/free_region[2]$_SDFFE_PN0P_/CLK at 0.708, mean 0.7429; 0 of 139 port registers over
+  port_skew/func/TT/core_clk: 0.030181 ns (at most 0.04521); 0 of 139 port registers over
+  port_skew/func/FF/core_clk: 0.027663 ns (at most 0.04521); 0 of 139 port registers over
+  FAIL  clocks       13 of 14 items passed
+        fail pending/*: nothing fails under the pending row gf_rx:clocks: remove the row
+  fail setup/func/SS: -0.046785 ns (at least 0), u_chan0/rx_state[1] to u_lockstep/rx_pop[1]$_SDFF_PN0_/D; 41 of 14579 endpoints miss
+  fail hold/func/FF: -0.001702 ns (at least 0); 1 of 14579 endpoints miss
+  fail slew/func/SS: 26 pins over; worst u_detect/u_estimate/_319_/Y 0.3497 ns (at most 0.32)
+
+So on the routed top every clocks item passes, port skew among them (34.9
+ps at SS against 72.7 ps in the run of a882e62 after its round, where the
+head of chain 16 was the miss). The count of port registers falls from 143
+to 139 because the four chain ends are now decoder registers, which were
+port registers already. Slack and slew before the round are of the same
+kind as at the probe of the run of a882e62 (-24.9 ps, 22 pins), and the
+round was not run on this trial: the row gf_rx:clocks stays until a whole
+run with its ECO round and sign-off shows the same.
