@@ -140,3 +140,29 @@ What the figures say:
   u_combine/u_even. This is the cause that the change after this run (the
   chains' ends at decoder registers, the divider off the chains) removes.
 
+
+The project's own checks and the hand-off (the same invocation, after the
+sign-off runs; ``make signoff`` ended with Error 1, as gf_rx is open)::
+
+  flat timing: FAIL
+  func   slow   setup  core_clk         -68.5     -1820.7       44  FAIL
+  func   slow   hold   scan_clk        -276.5     -2729.2       16  FAIL
+  func   fast   hold   scan_clk        -127.6     -1210.1       16  FAIL
+  shift  slow   hold   scan_clk        -222.2    -12121.8      271  FAIL
+  shift  fast   hold   scan_clk        -147.1    -14724.3      469  FAIL
+  clock        sinks insertion ps  limit  skew ps  limit
+  core_clk     30444        909.4    595    164.5    100  FAIL
+  cfg_clk        100        744.1    714      4.6    100  FAIL
+  lane0_rclk    1087        151.9    350      5.1     80  PASS   (lanes 1 to 7 alike)
+  clock tree: FAIL
+  gray bus: PASS
+  slvt share: PASS
+  lane latency: PASS
+  SCAN PASS, SCAN ENABLE PASS (both levels), RESET PASS (RTL and netlist)
+  gf_chan func SS from the hand-off netlist, SPEF, SDC and timing models: setup 6.7 ps, hold 25.1 ps
+  gf_rx func SS from the hand-off netlist, SPEF, SDC and timing models: setup -41.9 ps, hold 23.0 ps
+
+cfg_clk's insertion is a new miss against the run of a530ee3 (694.3 ps);
+its cause was not read in this session. The four-instance reports were
+written to the build folder; their excerpts in runs/ were not brought to
+this run.

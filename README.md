@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest run is that of **a882e62** (runs/2026-12-24-run-a882e62.rst): `make signoff` from a clean checkout into an empty build folder, which gave **SIGNOFF PASS at gf_chan** (27 checks) and stopped after the top's tree at the end of a session; the same checkout, brought to 3775f0f (later commits change no flow input), and the same build folder then ran `make signoff` again, which by its inputs' checksums went on from the top's global route, signed the partition again (PASS) and routed, repaired and signed the top: **SIGNOFF OPEN at gf_rx** on slack (setup -41.9 ps), electrical (5 slew pins) and clocks (port skew 72.7 ps), every other check passing. Its own checks, hand-off views and reports were still running when these figures were committed (the record says what ended). The rows marked a530ee3 come from the last run whose own checks and reports ended. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest run is that of **a882e62** (runs/2026-12-24-run-a882e62.rst): `make signoff` from a clean checkout into an empty build folder, which gave **SIGNOFF PASS at gf_chan** (27 checks) and stopped after the top's tree at the end of a session; the same checkout, brought to 3775f0f (later commits change no flow input), and the same build folder then ran `make signoff` again, which by its inputs' checksums went on from the top's global route, signed the partition again (PASS) and routed, repaired and signed the top: **SIGNOFF OPEN at gf_rx** on slack (setup -41.9 ps), electrical (5 slew pins) and clocks (port skew 72.7 ps), every other check passing. Its own checks and hand-off views ran after the sign-off (the record gives their lines). The rows marked a530ee3 come from the last run whose own checks and reports ended. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -19,8 +19,8 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 | core_clk setup, SS | slack >= 0 | gf_chan +6.7 ps; gf_rx -41.9 ps (37 endpoints, u_chan0/rx_state[1] to u_lockstep/rx_skip[0]; -24.9 ps before the ECO round, whose reroute cost 42 ps) | a882e62 | gf_chan met; gf_rx open |
 | hold, every mode and corner | slack >= 0 | gf_chan +4.3 ps; gf_rx met in every mode and corner after the ECO round (-6.2 ps before it) | a882e62 | met |
 | slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 5 pins up to 0.378 ns at SS and 1 at TT (22 before the ECO round), capacitance met | a882e62 | gf_chan met; gf_rx slew open |
-| flat timing across the hierarchy | setup and hold >= 0 | func SS setup -178.0 ps (the top's path; partition boundary paths -126.0 to -41.7 ps), func FF hold -36.2 ps, scan_clk hold at the lockup latches -254.4 ps (func SS), shift hold -192.7 ps (SS) and -164.1 ps (FF); every loaded net annotated | a530ee3 | open |
-| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 919.8 ps, skew 188.3 ps; cfg_clk 694.3 ps; lanes 151.2 to 152.7 ps, skew at most 7.4 ps | a530ee3 | core_clk open; cfg_clk and lanes met |
+| flat timing across the hierarchy | setup and hold >= 0 | func SS setup -68.5 ps (44 endpoints), func core_clk hold met, scan_clk hold at the lockup latches -276.5 ps (func SS), shift hold -222.2 ps (SS) and -147.1 ps (FF); every loaded driver annotated | a882e62 | open |
+| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 909.4 ps, skew 164.5 ps; cfg_clk 744.1 ps (694.3 in a530ee3, cause not read); lanes 151.4 to 152.0 ps, skew at most 7.8 ps | a882e62 | core_clk and cfg_clk open; lanes met |
 | clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan met; gf_rx clock-pin slew met, port skew 72.7 ps at u_combine/u_even/add_old_q[110], the head of scan chain 16 (fix after this run: chain ends at decoder registers, divider off the chains; its routed trial top, before an ECO round, passes every clocks item with port skew 34.9 ps; not yet through a whole run, runs/2026-12-24-port-skew-chain-ends.rst) | a882e62 | gf_chan met; gf_rx port skew open |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 | a530ee3 | met |
 | lane latency | <= 24 core cycles | at most 21.18 | a530ee3 | met |
@@ -39,7 +39,7 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 
 Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS from one `make signoff` invocation on a clean checkout of a882e62)**, DRC, LVS and routing at both levels, scan and reset simulations.
 
-Open, each in signoff/pending with its figure: the top's setup (-41.9 ps) and five slew pins after its ECO round, whose sessions repair to no margin while the reroute costs 42 to 52 ps; the top's port skew at the head of a core_clk scan chain in the gated branch of u_combine/u_even (the fix, chain ends at decoder registers and the divider off the chains, is in the flow from b1e7f9a; on its routed trial top, before an ECO round, port skew was 34.9 ps and every clocks item passed, but it has not been through a whole run); flat timing and core_clk insertion through the hierarchy.
+Open, each in signoff/pending with its figure: the top's setup (-41.9 ps) and five slew pins after its ECO round, whose sessions repair to no margin while the reroute costs 42 to 52 ps; the top's port skew at the head of a core_clk scan chain in the gated branch of u_combine/u_even (the fix, chain ends at decoder registers and the divider off the chains, is in the flow from b1e7f9a; on its routed trial top, before an ECO round, port skew was 34.9 ps and every clocks item passed, but it has not been through a whole run); flat timing, and core_clk and cfg_clk insertion through the hierarchy.
 
 ## Use
 
