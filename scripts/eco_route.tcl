@@ -17,12 +17,55 @@ close $stream
 if {!$touched} {
   error "eco route: $::env(ECO_TOUCHED) lists nothing, though a repair ran"
 }
-puts "eco route: the repairs touched $touched cells and nets; every net is routed again"
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+
+# With ECO_KEEP_CLOCK_WIRES, a clock net that no repair touched keeps its
+# wire, so that the clock arrivals that the sessions repaired against stay:
+# at the top, the reroute of every net moved the trunk to u_chan0 and u_chan1
+# from 84 to 137 ps (run of a882e62) and hold on untouched scan paths by up
+# to 15 ps (continued run of b1e7f9a)
+set kept_clocks 0
+set keep_clocks [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
+# the list names objects as the sessions saw them, with the tree builder's
+# escaped slashes taken out (scripts/eco_names.tcl) and other backslashes
+# kept, so it is read by pattern, not as a Tcl list
+proc plain {name} {
+  regsub -all {\\/} $name / name
+  return $name
 }
+if {$keep_clocks} {
+  set touched_names [dict create]
+  set stream [open $::env(ECO_TOUCHED)]
+  foreach line [split [string trim [read $stream]] "\n"] {
+    if {![regexp {^(inst|net) (.+)$} $line -> kind name]} {
+      error "eco route: unparsed line in $::env(ECO_TOUCHED): $line"
+    }
+    dict set touched_names $kind:$name 1
+  }
+  close $stream
+}
+proc touched_clock {net} {
+  if {[dict exists $::touched_names net:[plain [$net getName]]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $::touched_names inst:[plain [[$iterm getInst] getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {$keep_clocks && [$net getSigType] eq "CLOCK" && ![touched_clock $net]} {
+    incr kept_clocks
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+puts "eco route: the repairs touched $touched cells and nets; every net is routed again\
+  but $kept_clocks untouched clock nets"
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
