@@ -93,11 +93,6 @@ proc misses {} {
 # 13 ps better than sign-off (12.5 ps on the partition's last endpoint in the
 # run of a530ee3)
 set hold_margin 0.008
-# a level whose reroute moves hold paths by more gives its sessions a larger
-# margin (ECO_HOLD_MARGIN, ns)
-if {[info exists ::env(ECO_HOLD_MARGIN)]} {
-  set hold_margin $::env(ECO_HOLD_MARGIN)
-}
 set before [misses]
 puts "eco $mode $corner $part before: $before"
 if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0
@@ -144,14 +139,8 @@ if {$corner eq "SS" && [info exists ::env(ECO_SETUP_MARGIN)]} {
 # the part "master" repairs hold alone: with SS loaded beside TT, repair_design
 # took the SS pins within its margin, resized 61 cells and left 117 pins over
 # the slew limit and SS setup at -45 ps (on the database of a530ee3)
-# a level whose reroute lengthens long nets gives the slow session a larger
-# slew margin (ECO_SLEW_MARGIN, percent of the limit)
-set slew_margin $::env(SLEW_MARGIN)
-if {$corner eq "SS" && [info exists ::env(ECO_SLEW_MARGIN)]} {
-  set slew_margin $::env(ECO_SLEW_MARGIN)
-}
 if {$part ne "master"} {
-  repair_design -slew_margin $slew_margin
+  repair_design -slew_margin $::env(SLEW_MARGIN)
   if {[dict get $before setup] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
   }

@@ -18,13 +18,22 @@ if {!$touched} {
   error "eco route: $::env(ECO_TOUCHED) lists nothing, though a repair ran"
 }
 
-# With ECO_KEEP_CLOCK_WIRES, a clock net that no repair touched keeps its
-# wire, so that the clock arrivals that the sessions repaired against stay:
-# at the top, the reroute of every net moved the trunk to u_chan0 and u_chan1
-# from 84 to 137 ps (run of a882e62) and hold on untouched scan paths by up
-# to 15 ps (continued run of b1e7f9a)
-set kept_clocks 0
-set keep_clocks [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES)}]
+# ECO_KEEP_WIRES says which untouched nets keep their wires: none (every
+# net is routed again), clock (the clock nets that no repair touched, so
+# that the clock arrivals that the sessions repaired against stay: at the
+# top, the reroute of every net moved the trunk to u_chan0 and u_chan1 from
+# 84 to 137 ps in the run of a882e62) or all (every net that no repair
+# touched, so that the sessions' parasitics stay: in the continued run of
+# b1e7f9a the reroute took u_detect/u_admission scanning's SI from +13.4 ps
+# at the probe to -1.7 ps and net8391 from 120 to 164 um). A net counts as
+# touched if the list names it or one of its cells, or if one of its cells
+# stands within a micron of a listed cell: untouched nets that kept their
+# wires stopped the router on pins without an access point beside new cells
+# (DRT-1231, round of c47fa11)
+set keep [expr {[info exists ::env(ECO_KEEP_WIRES)] ? $::env(ECO_KEEP_WIRES) : "none"}]
+if {$keep ni {none clock all}} {
+  error "eco route: ECO_KEEP_WIRES is none, clock or all, not '$keep'"
+}
 # the list names objects as the sessions saw them, with the tree builder's
 # escaped slashes taken out (scripts/eco_names.tcl) and other backslashes
 # kept, so it is read by pattern, not as a Tcl list
@@ -32,40 +41,79 @@ proc plain {name} {
   regsub -all {\\/} $name / name
   return $name
 }
-if {$keep_clocks} {
-  set touched_names [dict create]
+set touched_nets [dict create]
+if {$keep ne "none"} {
+  set touched_cells [dict create]
   set stream [open $::env(ECO_TOUCHED)]
   foreach line [split [string trim [read $stream]] "\n"] {
     if {![regexp {^(inst|net) (.+)$} $line -> kind name]} {
       error "eco route: unparsed line in $::env(ECO_TOUCHED): $line"
     }
-    dict set touched_names $kind:$name 1
-  }
-  close $stream
-}
-proc touched_clock {net} {
-  if {[dict exists $::touched_names net:[plain [$net getName]]]} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[dict exists $::touched_names inst:[plain [[$iterm getInst] getName]]]} {
-      return 1
+    if {$kind eq "net"} {
+      dict set touched_nets $name 1
+    } else {
+      dict set touched_cells $name 1
     }
   }
-  return 0
+  close $stream
+
+  # cells in buckets of 5 um, to find each listed cell's neighbours
+  set dbu [$block getDbUnitsPerMicron]
+  set bucket [expr {5 * $dbu}]
+  set near $dbu
+  set grid [dict create]
+  set listed {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend grid [expr {[$box xMin] / $bucket}],[expr {[$box yMin] / $bucket}] $inst
+    if {[dict exists $touched_cells [plain [$inst getName]]]} {
+      lappend listed $inst
+    }
+  }
+  set cells {}
+  foreach inst $listed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $near}]
+    set x1 [expr {[$box xMax] + $near}]
+    set y0 [expr {[$box yMin] - $near}]
+    set y1 [expr {[$box yMax] + $near}]
+    for {set bx [expr {$x0 / $bucket - 1}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket - 1}]} {$by <= $y1 / $bucket} {incr by} {
+        if {![dict exists $grid $bx,$by]} {
+          continue
+        }
+        foreach other [dict get $grid $bx,$by] {
+          set obox [$other getBBox]
+          if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+            lappend cells $other
+          }
+        }
+      }
+    }
+  }
+  foreach inst [lsort -unique $cells] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set touched_nets [plain [[$iterm getNet] getName]] 1
+      }
+    }
+  }
+  puts "eco route: [llength $listed] listed cells and [llength [lsort -unique $cells]] with their\
+    neighbours; their nets and the listed nets, [dict size $touched_nets] in all, are routed again"
 }
+set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  if {$keep_clocks && [$net getSigType] eq "CLOCK" && ![touched_clock $net]} {
-    incr kept_clocks
+  if {($keep eq "all" || ($keep eq "clock" && [$net getSigType] eq "CLOCK"))
+      && ![dict exists $touched_nets [plain [$net getName]]]} {
+    incr kept
     continue
   }
   odb::dbWire_destroy [$net getWire]
 }
-puts "eco route: the repairs touched $touched cells and nets; every net is routed again\
-  but $kept_clocks untouched clock nets"
+puts "eco route: the repairs touched $touched cells and nets; $kept untouched nets keep their wires ($keep)"
 pin_access
 global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
 
