@@ -159,11 +159,16 @@ foreach point [lrange $points 2 end] {
 build_trunk scan_trunk $scan_source $scan_points $scan_mux_input $scan_pins $scan_band
 puts "scan trunk: [llength $repeaters] repeaters removed, [llength $scan_points] trunk buffers, 2 branch buffers"
 
-# trunk wires at double width and spacing, and the clock's trunk and tree
-# nets from M5 up: the core trunk had no rule, lay on M4 and partly on M2,
-# and its stages took 39 to 83 ps each in the run of a882e62
-create_ndr -name clock_trunk -width {M4 0.048 M5 0.048 M6 0.064 M7 0.064} \
-  -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+# trunk wires at double spacing, and the clock's trunk and tree nets from M5
+# up: the core trunk had no rule, lay on M4 and partly on M2, and its stages
+# took 39 to 83 ps each in the run of a882e62. The wires keep the layers'
+# own width: the kit's width table allows 0.024, 0.12 um and up on M4 and
+# M5 and 0.032, 0.16 um and up on M6 and M7, and at double width (0.048 and
+# 0.064 um) the trial of 87aa42a ended its detailed route's 15th iteration
+# with 162 'Rect Only' violations on the trunk nets alone. At global route
+# from that trial's tree the spacing alone brings the partition pins to 323
+# to 353 ps at SS, against 268 to 288 ps at double width
+create_ndr -name clock_trunk -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
 foreach trunk [$block getNets] {
   if {[string match core_trunk* [$trunk getName]] || [string match scan_trunk* [$trunk getName]]} {
     assign_ndr -ndr clock_trunk -net [$trunk getName]
