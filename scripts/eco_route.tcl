@@ -19,20 +19,19 @@ if {!$touched} {
 }
 
 # ECO_KEEP_WIRES says which untouched nets keep their wires: none (every
-# net is routed again), clock (the clock nets that no repair touched, so
+# net is routed again) or clock (the clock nets that no repair touched, so
 # that the clock arrivals that the sessions repaired against stay: at the
 # top, the reroute of every net moved the trunk to u_chan0 and u_chan1 from
-# 84 to 137 ps in the run of a882e62) or all (every net that no repair
-# touched, so that the sessions' parasitics stay: in the continued run of
-# b1e7f9a the reroute took u_detect/u_admission scanning's SI from +13.4 ps
-# at the probe to -1.7 ps and net8391 from 120 to 164 um). A net counts as
-# touched if the list names it or one of its cells, or if one of its cells
-# stands within a micron of a listed cell: untouched nets that kept their
-# wires stopped the router on pins without an access point beside new cells
-# (DRT-1231, round of c47fa11)
+# 84 to 137 ps in the run of a882e62). A clock net counts as touched if the
+# list names it or one of its cells, or if one of its cells stands within a
+# micron of a listed cell. Every signal net is routed again, since the
+# router gives access points only to the pins of the nets that it routes:
+# keeping every untouched net's wire stopped it on DRT-1231 at a flop with
+# no new cell within 2.8 um, when a later iteration ripped up a kept wire
+# (runs/2026-12-25-eco-wires-trunk-width.rst), as in the round of c47fa11
 set keep [expr {[info exists ::env(ECO_KEEP_WIRES)] ? $::env(ECO_KEEP_WIRES) : "none"}]
-if {$keep ni {none clock all}} {
-  error "eco route: ECO_KEEP_WIRES is none, clock or all, not '$keep'"
+if {$keep ni {none clock}} {
+  error "eco route: ECO_KEEP_WIRES is none or clock, not '$keep'"
 }
 # the list names objects as the sessions saw them, with the tree builder's
 # escaped slashes taken out (scripts/eco_names.tcl) and other backslashes
@@ -99,15 +98,14 @@ if {$keep ne "none"} {
     }
   }
   puts "eco route: [llength $listed] listed cells and [llength [lsort -unique $cells]] with their\
-    neighbours; their nets and the listed nets, [dict size $touched_nets] in all, are routed again"
+    neighbours; their nets and the listed nets, [dict size $touched_nets] in all, count as touched"
 }
 set kept 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  if {($keep eq "all" || ($keep eq "clock" && [$net getSigType] eq "CLOCK"))
-      && ![dict exists $touched_nets [plain [$net getName]]]} {
+  if {$keep eq "clock" && [$net getSigType] eq "CLOCK" && ![dict exists $touched_nets [plain [$net getName]]]} {
     incr kept
     continue
   }

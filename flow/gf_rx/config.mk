@@ -68,14 +68,16 @@ export ECO_SETUP_MARGIN = 0.045
 # the reroute of every net also moved hold on untouched paths (u_detect/
 # u_admission/best_index[2] to scanning's SI: +13.4 ps at the probe, -1.7 ps
 # after the round of the continued run of b1e7f9a, a path that the fast
-# session had left at +8.1 ps or more) and lengthened long nets (net8391
-# from 120 to 164 um, its load pin from within the 20% slew margin to
-# 0.406 ns against 0.32), so the nets that no repair touched keep their
-# wires. Larger margins instead were tried on that run's probe: a slew
-# margin of 40% put 795 cells into the slow session (82 at 20%), and a hold
-# margin of 12 ps left the fast session at -1.3 ps (RSZ-0064, the decoder
-# output registers, whose setup binds)
-export ECO_KEEP_WIRES = all
+# session had left at +8.1 ps or more; its capture clock runs on the
+# register tree, its launch on a gated branch), and it moved the trunk to
+# u_chan0 and u_chan1 by 52 ps in the run of a882e62, so the clock nets that
+# no repair touched keep their wires. Keeping every untouched net's wire
+# (all) stopped the route on DRT-1231, and larger margins failed on the
+# probe of b1e7f9a: a slew margin of 40% put 795 cells into the slow session
+# (82 at 20%), and a hold margin of 12 ps left the fast session at -1.3 ps
+# (RSZ-0064, the decoder output registers, whose setup binds)
+# (runs/2026-12-25-eco-wires-trunk-width.rst)
+export ECO_KEEP_WIRES = clock
 
 # finish; M8 and M9 need a resistance for the drop analysis
 export PRE_FINAL_REPORT_TCL = $(project)/flow/set_rc.tcl
