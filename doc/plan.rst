@@ -208,7 +208,7 @@ The trees are built and checked at SS, where a leaf net within Liberty's limit c
 
 The second pass missed by far (run records of the first and second full passes). The partition balanced every branch to the best-energy ring behind its two gates, with a chain of nine delay buffers (224 ps) on the ungated root and another on the entry gates' root. The top reached its partition pins over a long wire from the west port and took its own register tree off the end of a partition branch. The builder then balanced the top's registers to the partitions' internal registers and went past them. The structure that meets the targets is the following.
 
-- core_clk and scan_clk stand side by side on the west edge level with the partitions' north edge (about 176 um). The trunk runs straight east on M6, with vertical runs on M7 within the two thirds of its tracks that the top uses, at double width and double spacing. It is repeated every 66 um (BUFx12f) to the middle of the partition row (x = 263.6 um).
+- core_clk and scan_clk stand side by side on the west edge level with the partitions' north edge (about 176 um). The trunk runs straight east on M6, with vertical runs on M7 within the two thirds of its tracks that the top uses, at double spacing. The kit's width table has no double width (it allows 0.024 um, then 0.12 um and up on M4 and M5, and 0.032 um, then 0.16 um and up on M6 and M7): at 0.048 and 0.064 um a trial's route kept 'Rect Only' violations on the trunk, and at 0.12 and 0.16 um global route overflowed (run record ECO route wires and the trunk's width). It is repeated every 66 um (BUFx12f) to the middle of the partition row (x = 263.6 um).
 - From the middle the trunk splits in two levels of equal length to the four core_clk pins (143.6 um each), with no further branch on it.
 - The top's clock mux stands at the middle of the trunk and takes its clock there. Its register tree starts with one delay chain shared by all branches, of at most about 80 ps, and each branch then gets the balance delay that sets its leaves to the partitions' leaves.
 - In the partition, the first-level gate and every second-level gate stand beside u_clock_mux at the clock entry, each second-level gate directly on the gated net of u_bank_gate. The gated trees fan out from there. The two gate levels take 100 ps, so the ungated root needs about 100 ps of delay to match them and each one-level root about 50 ps. At 24.9 ps a delay buffer (second pass), the builder places at most four delay buffers on the ungated root and at most two on each one-level root.
