@@ -100,9 +100,32 @@ FF)::
   eco route: 452 listed cells and 6212 with their neighbours; their nets and the listed nets, 10133 in all, are routed again
   eco route: the repairs touched 452 cells and nets; 337 untouched clock nets keep their wires (clock)
 
-Its detailed route started from 10,999 violations after the 0th iteration
-(11,048 when every net was routed again) and was still running when this
-record was written; its result follows below once read.
+The detailed route converged as the full reroute had (violations after
+each iteration: 10,999, 1,430, 845, 42, then 0; antennas clean) in 2 h 17 min
+at 6 threads beside the whole run. The routed database (the route session's
+6_1_fill.odb, put in place of 6_final.odb without the flow's final report)
+then went through ``signoff run signoff/gf_rx.toml --only timing``::
+
+  figures: period_ns=0.9042 setup_slack_ns=0.007794 hold_slack_ns=0.004844 timed_endpoints=28184 exceptions=8 excepted_endpoints=234 max_delays_ns=0.45
+  FAIL  slack        45 of 46 items passed, 267 s
+          fail pending/*: nothing fails under the pending row gf_rx:slack: remove the row
+  OPEN  electrical   11 of 13 items passed, 264 s
+          fail slew/func/SS: 4 pins over; worst place7789/Y 0.3783 ns (at most 0.32), u_detect/u_estimate/_377_/Y 0.3318 ns (at most 0.32)
+  PASS  clocks       13 of 13 items passed, 846 s
+
+Against the round of b1e7f9a, whose sessions were the same::
+
+                         every net rerouted   untouched clock wires kept
+  setup, SS              +10.5 ps             +7.8 ps
+  hold, FF               -1.7 ps (2)          +4.8 ps
+  slew pins, SS/TT/FF    10 / 1 / 1           4 / 0 / 0
+  clocks                 pass                 pass
+
+Every slack item passes; the only slack failure is the pending row that this
+trial makes stale. Four slew pins at SS remain, from the signal nets' new
+route (place7789/Y 0.378 ns is the worst). This is a trial on a copy of the
+continued run, outside make: the setting is in the flow (460e1e8), and a
+whole run has to confirm it before the pending rows change.
 
 The trunk at double width does not route
 ----------------------------------------
