@@ -212,7 +212,7 @@ The second pass missed by far (run records of the first and second full passes).
 - From the middle the trunk splits in two levels of equal length to the four core_clk pins (143.6 um each), with no further branch on it.
 - The top's clock mux stands at the middle of the trunk and takes its clock there. Its register tree starts with one delay chain shared by all branches, of at most about 80 ps, and each branch then gets the balance delay that sets its leaves to the partitions' leaves.
 - In the partition, the first-level gate and every second-level gate stand beside u_clock_mux at the clock entry, each second-level gate directly on the gated net of u_bank_gate. The gated trees fan out from there. The two gate levels take 100 ps, so the ungated root needs about 100 ps of delay to match them and each one-level root about 50 ps. At 24.9 ps a delay buffer (second pass), the builder places at most four delay buffers on the ungated root and at most two on each one-level root.
-- The engine gates (u_combine/u_even/u_gate and u_odd/u_gate) stand beside their accumulator stacks and take their clock from a branch of the top's tree, repeated every 60 um on M6. Their port registers, like every top sink, stay within 15 ps of the partition leaves' mean.
+- The engine gates (u_combine/u_even/u_gate and u_odd/u_gate) stand beside their accumulator stacks and take their clock from a branch of the top's tree, repeated every 60 um on M6. Their port registers, like every top sink, stay within 15 ps of the partition leaves' mean. A gate whose registers stretch over more than 50 um gets a clone for each 50 um, so that no gated net needs a tree deeper than the register tree's: u_combine/u_even's 854 registers stretched over 114 um of the band above the partition row, its gated tree took five levels, and the builder delayed the register tree and the other gates' feeds by five delay buffers to its depth (run record Clock gate clones).
 - Each SRAM clock pin gets a leaf buffer of its own within 10 um of the pin, driven from the level above the register leaves, instead of joining a register's leaf net. In the second pass a register on such a net (u_detect/u_corr_store/data_q[66]) saw 110.6 ps of slew at the typical corner.
 - The divider stands beside the top's clock mux at the trunk middle and takes its clock from the mux output. The cfg mux and its shift balance cells stand there too. The cfg tree runs from the cfg mux to the AXI4-Lite slave in the north-west corner and is balanced to the core leaves.
 

@@ -185,7 +185,7 @@ $(rx)/3_place.odb: $(rx)/2_floorplan.odb $(call content,scripts/scan_stitch.tcl 
 # to its divider at the fast corner too; the slow shift session first
 # balances the cfg tree in shift (flow/gf_rx/shift_balance.tcl)
 $(rx)/4_cts.odb: $(rx)/3_place.odb $(call content,flow/gf_rx/pre_clock.tcl flow/gf_rx/clock.tcl flow/set_rc.tcl \
-    scripts/tie_fanout.tcl flow/gf_rx/crossing_hold.tcl flow/gf_rx/shift_hold.tcl flow/gf_rx/shift_balance.tcl \
+    scripts/tie_fanout.tcl scripts/gate_clones.tcl flow/gf_rx/crossing_hold.tcl flow/gf_rx/shift_hold.tcl flow/gf_rx/shift_balance.tcl \
     constraints/gf_rx_shift.sdc)
 	$(call orfs,gf_rx) do-cts
 	for step in crossing_hold:fast crossing_hold:slow shift_hold:slow shift_hold:fast; do \

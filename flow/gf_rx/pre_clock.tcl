@@ -65,3 +65,11 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock trunk: core clock mux moved to [lmap value $::trunk_middle {expr {$value / double($dbu)}}] um"
+
+# The gate of u_combine/u_even drove 854 registers over 114 um along the
+# band above the partition row, and the builder gave its gated net a tree of
+# five levels, then delayed the register tree and the other gates' feeds by
+# five delay buffers to its depth (run of f0bba31, tree step). Gates get a
+# clone for each 50 um of their registers' stretch instead.
+source $::env(PROJECT_DIR)/scripts/gate_clones.tcl
+clone_clock_gates 50
