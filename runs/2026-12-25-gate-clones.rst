@@ -96,6 +96,16 @@ parasitics and the partition's view, not routed figures, and the 595 ps of
 the specification is still missed. The clones are in the flow since the
 commit of this record; the whole run of f0bba31 was built without them.
 
+Stronger tree buffers with the clones: not taken
+------------------------------------------------
+
+With the clones and CTS_BUF_LIST = BUFx12, BUFx16f and BUFx24 (BUFx12 alone
+in the flow), the same tree step inserted 10 delay buffers and put the top's
+registers at a mean of 640.5 ps (latest 674.7 ps), the SRAM clock pins at up
+to 675.0 ps and u_combine/u_even's at up to 668.6 ps, against 628.6, 679.1,
+668.9 and 659.9 ps with BUFx12 alone; the balance step read 638.4 ps against
+the target of 624.6 ps. The flow keeps BUFx12.
+
 The same split in the partition: failed
 ---------------------------------------
 

@@ -46,3 +46,5 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-25,gf_rx,detailed route (trunk trial of 87aa42a),2026-12-25-eco-wires-trunk-width.rst,,,,527.3 x 263.8,,,,,,,0,162,stopped by hand in the 16th iteration: 162 Rect Only violations on the trunk nets (double width is not in the kit width table); spacing only since 9db5c09
 2026-12-25,gf_rx,ECO round trial (untouched clock wires kept; copy of the continued run of b1e7f9a at 460e1e8),2026-12-25-eco-wires-trunk-width.rst,,,,527.3 x 263.8,,+7.8,,,,+4.8,,0,sign-off timing check only: every slack item passes; 4 slew pins at SS (worst place7789/Y 0.378 ns); route clean after 5 iterations
 2026-12-25,gf_rx,global route (gate clone trial on the placed top of the run of f0bba31),2026-12-25-gate-clones.rst,,,,527.3 x 263.8,,+0.6,,,0,,0,,clock gates cloned for each 50 um of their registers' stretch; latest top sink at global route 726.3 ps (922.3 ps without); global route repair 129 hold buffers (486); estimates; not routed
+2026-12-25,gf_chan,sign-off (run of f0bba31; one invocation from a clean checkout),2026-12-25-run-f0bba31.rst,,,8803,83.7 x 165.5,,+6.7,,,,+4.3,0,0,SIGNOFF PASS (27 passed); the same figures as the run of a882e62
+2026-12-25,gf_rx,ECO probe of the routed top (run of f0bba31),2026-12-25-run-f0bba31.rst,,,,527.3 x 263.8,,-19.7,,,-92.5,,0,0,sign-off's timing check before the ECO round: 19 setup endpoints; 24 slew pins at SS; hold and clocks pass; the round had not ended when recorded

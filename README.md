@@ -10,17 +10,17 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole run from a clean checkout is that of **a882e62** (runs/2026-12-24-run-a882e62.rst), which gave **SIGNOFF PASS at gf_chan** (27 checks). The latest top is that of the **continued run of b1e7f9a** (runs/2026-12-25-top-eco-margin.rst): the partition of the run of a882e62 and the top that the port-skew trial of b1e7f9a placed and routed, taken through the ECO round with the 45 ps setup margin of ccb6d97, sign-off, the hand-off views, the own checks and the reports by `make signoff` in that build folder. It is not one invocation from a clean checkout. There gf_chan gave SIGNOFF PASS again and gf_rx **SIGNOFF FAIL** on clocks only through the stale pending row gf_rx:clocks (every clocks item passed, and the row is removed), and open on slack (hold -1.7 ps on two endpoints) and electrical (10 slew pins), every other check passing. Rows marked a530ee3 come from the last run whose own checks and reports ended before that. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole runs from a clean checkout are those of **a882e62** (runs/2026-12-24-run-a882e62.rst) and **f0bba31** (runs/2026-12-25-run-f0bba31.rst), each of which gave **SIGNOFF PASS at gf_chan** (27 checks, the same figures); the run of f0bba31 had routed the top (57 minutes, no violation) but not finished its ECO round, gf_rx's sign-off, the own checks and the reports when these figures were written. The latest top is that of the **continued run of b1e7f9a** (runs/2026-12-25-top-eco-margin.rst): the partition of the run of a882e62 and the top that the port-skew trial of b1e7f9a placed and routed, taken through the ECO round with the 45 ps setup margin of ccb6d97, sign-off, the hand-off views, the own checks and the reports by `make signoff` in that build folder. It is not one invocation from a clean checkout. There gf_chan gave SIGNOFF PASS again and gf_rx **SIGNOFF FAIL** on clocks only through the stale pending row gf_rx:clocks (every clocks item passed, and the row is removed), and open on slack (hold -1.7 ps on two endpoints) and electrical (10 slew pins), every other check passing. Rows marked a530ee3 come from the last run whose own checks and reports ended before that. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from one `make signoff` invocation on a clean checkout of a882e62, and again in the continued run of b1e7f9a | a882e62, b1e7f9a continued | closed |
+| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from one `make signoff` invocation on a clean checkout of a882e62, again in the continued run of b1e7f9a, and from one invocation on a clean checkout of f0bba31 | a882e62, b1e7f9a continued, f0bba31 | closed |
 | sign-off, gf_rx | SIGNOFF PASS | open: slack (hold), electrical; clocks passes every item (it failed only on the stale pending row, now removed); lock, size, design, structure, placement, bench, equiv, coverage, grid, parasitics, corners, crossings, macros, gatesim, power, exceptions, constrained, sdc, rtl, mutants, ir, lvs, routing, levels, goals pass; drc clean on the 287 of 1,431 windows that sign-off draws | b1e7f9a continued | open |
 | core_clk setup, SS | slack >= 0 | gf_chan +6.7 ps; gf_rx +10.5 ps (dec_ready to u_combine/u_output/dec_data[75]; -46.8 ps before the ECO round, whose slow session repairs to a 45 ps margin) | a882e62, b1e7f9a continued | met |
 | hold, every mode and corner | slack >= 0 | gf_chan +4.3 ps; gf_rx -1.7 ps at FF on 2 endpoints in u_detect/u_admission (func and shift), after the ECO round's reroute | a882e62, b1e7f9a continued | gf_chan met; gf_rx open |
 | slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 10 pins up to 0.406 ns at SS, 1 at TT and 1 at FF (26 before the ECO round; the reroute moves nets between layers), capacitance met | a882e62, b1e7f9a continued | gf_chan met; gf_rx slew open |
 | flat timing across the hierarchy | setup and hold >= 0 | func SS setup +13.1 ps; func FF hold -1.7 ps (sign-off's two endpoints); scan_clk hold at the lockup latches +149.2 ps (SS) with the scan_in budgets of b9e72df (-248.7 ps with the older ones); shift hold -191.1 ps (SS, 55 endpoints) and -127.2 ps (FF, 78) at top flops behind the scan_clk skew; every loaded driver annotated | b1e7f9a continued (checked again at 5244d46) | open |
-| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 864.2 ps, skew 161.6 ps; cfg_clk 703.6 ps; lanes 151.4 to 152.0 ps, skew at most 7.8 ps | b1e7f9a continued | core_clk open; cfg_clk and lanes met |
+| clock insertion and skew | core_clk <= 595 ps, skew <= 100 ps; cfg_clk <= 714 ps; lanes <= 350 ps, skew <= 80 ps | core_clk 864.2 ps, skew 161.6 ps; cfg_clk 703.6 ps; lanes 151.4 to 152.0 ps, skew at most 7.8 ps; with the top's clock gates cloned (4aa7c2a) the top's latest sink at global route came at 726.3 ps against 922.3 ps on the placed top of f0bba31 (an estimate, not routed) | b1e7f9a continued; f0bba31 trial | core_clk open; cfg_clk and lanes met |
 | clock-pin slew and port skew | <= 60 ps at TT; <= 45.2 ps | gf_chan met; gf_rx clock-pin slew 21.3 ps at TT, core_clk port skew 31.9 ps at SS (0 of 139 port registers over; chain ends at decoder registers since b1e7f9a) | a882e62, b1e7f9a continued | met |
 | throughput | >= 0.64 REs a core cycle and partition | 1.412 | a530ee3 | met |
 | lane latency | <= 24 core cycles | at most 21.18 | b1e7f9a continued | met |
@@ -39,7 +39,7 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 
 Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`, last at the continued run of b1e7f9a), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS from one `make signoff` invocation on a clean checkout of a882e62)**, DRC, LVS and routing at both levels, scan and reset simulations, the top's port skew (core_clk 31.9 ps after the ECO round, with the chain ends of b1e7f9a), the top's setup (+10.5 ps), cfg_clk insertion (703.6 ps).
 
-Open, each in signoff/pending with its figure: the top's hold (-1.7 ps on two endpoints) and ten slew pins after its ECO round, whose route session routed every net again and so moved clock trunks and signal nets between layers (its setup margin of 45 ps closed setup). The trials of runs/2026-12-25-eco-wires-trunk-width.rst found that wider repair margins (40% of slew, 12 ps of hold) and keeping every untouched net's wire (DRT-1231 again) fail; the route session now keeps the wires of the untouched clock nets alone (460e1e8), which in a trial on a copy of the continued run gave setup +7.8 ps and hold +4.8 ps at sign-off's timing check (every slack item passing) and 4 slew pins at SS, to be confirmed by a whole run. Flat hold in mode shift behind the scan_clk skew between the partitions (the scan_clk trunk of 87aa42a is in the flow, not yet routed); core_clk insertion and skew through the hierarchy (the trunk's double width of 87aa42a is not a width that the kit's table allows and its trial's route kept 162 violations on the trunk nets; at double spacing, 9db5c09, the partition pins come at 323 to 353 ps at global route, and the table's next widths overflowed global route; the partition's delay chains and the u_even gated branch remain). A whole `make signoff` run started in a clean checkout of f817ba5 (brought to 460e1e8 before any stage used the changed files) was in the partition's ECO round when these figures were written.
+Open, each in signoff/pending with its figure: the top's hold (-1.7 ps on two endpoints) and ten slew pins after its ECO round, whose route session routed every net again and so moved clock trunks and signal nets between layers (its setup margin of 45 ps closed setup). The trials of runs/2026-12-25-eco-wires-trunk-width.rst found that wider repair margins (40% of slew, 12 ps of hold) and keeping every untouched net's wire (DRT-1231 again) fail; the route session now keeps the wires of the untouched clock nets alone (460e1e8), which in a trial on a copy of the continued run gave setup +7.8 ps and hold +4.8 ps at sign-off's timing check (every slack item passing) and 4 slew pins at SS, to be confirmed by a whole run. Flat hold in mode shift behind the scan_clk skew between the partitions (the scan_clk trunk of 87aa42a is in the flow, not yet routed); core_clk insertion and skew through the hierarchy (the trunk's double width of 87aa42a is not a width that the kit's table allows and its trial's route kept 162 violations on the trunk nets; at double spacing, 9db5c09, the partition pins come at 323 to 353 ps at global route, and the table's next widths overflowed global route; the partition's delay chains remain, and the u_even gated branch is the subject of the gate clones below). The whole run started in a clean checkout of f817ba5 (brought to 460e1e8) ended with the previous session before its top was placed; the whole run of f0bba31 (runs/2026-12-25-run-f0bba31.rst) repeated the partition's sign-off exactly and had routed the top when these figures were written. Its tree step showed the top's registers 84 ps after the partition leaves, behind five delay buffers that the tree builder had inserted to match the gated net of u_combine/u_even (854 registers over 114 um); cloning the top's clock gates for each 50 um of their registers' stretch (4aa7c2a) took the top's latest sink at global route from 922.3 to 726.3 ps on a copy of that run (runs/2026-12-25-gate-clones.rst), which a later whole run must confirm.
 
 ## Use
 
