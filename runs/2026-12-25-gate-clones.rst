@@ -106,6 +106,25 @@ to 675.0 ps and u_combine/u_even's at up to 668.6 ps, against 628.6, 679.1,
 668.9 and 659.9 ps with BUFx12 alone; the balance step read 638.4 ps against
 the target of 624.6 ps. The flow keeps BUFx12.
 
+The port at the plan's height, with the clones: tree step only
+--------------------------------------------------------------
+
+The plan puts core_clk on the west edge level with the partitions' north
+edge (about 176 um); the floorplan puts it at 88.5 um, with the AXI4-Lite
+pins around 176 um. In a copy of the placed top the pin boxes of core_clk
+and axi_wdata[4] (176.0 um) were swapped by odb, and the tree step ran with
+the clones (the trunk then leaves the port along the band)::
+
+  clock balance: partition pins 257.0 ps, view 310.2 to 368.0 ps, top registers 600.6 ps, target 596.1 ps
+
+against 285.6, 629.2 and 624.6 ps with the clones alone: every sink came
+about 28.5 ps earlier (top registers' mean 600.1 ps, latest 650.5 ps; SRAM
+clock pins up to 640.3 ps; scan_clk, whose port stayed at 215.1 um, reached
+the partition pins at 321.3 to 322.6 ps as before). This is a judgement at
+the tree only. The pin row is not changed in the flow: moving core_clk and
+scan_clk there takes the AXI4-Lite pins' places, which the floorplan and
+doc/integration.rst give, and is the next step of the clock_tree row.
+
 The same split in the partition: failed
 ---------------------------------------
 
