@@ -126,7 +126,7 @@ Clocks and latency at the ports
      - 10 ns
      - tester; in mode shift it clocks every flop, in mode func only the partitions' lockup latches
 
-core_clk enters at the west edge and runs along a trunk of BUFx12f buffers to the middle of the partition row. The last trunk buffer feeds the top's core clock mux and two branch buffers, each midway between the clock pins of two partitions. The top's registers are balanced to the partition pins' arrival plus the clock tree latency of the partition's slow view, and each SRAM clock pin has a buffer of its own beside it. Builds after the run of f0bba31 also clone each of the top's clock gates whose registers stretch over more than 50 um, one gate for each 50 um (scripts/gate_clones.tcl); no routed build of that structure stands yet. In each partition the bank gate and the gates behind it stand beside the partition's clock mux, the registers that shared a net with those gates hang on clones of the mux and of the bank gate, and only the register nets get trees, so the partition's tree is shallower than in the build of 7a195c5. The plan gives the budget and the structure aimed at (Clock trees), with the fixes of design review R16 to R25. The run records Top clock structure and Partition clock tree give the trials at the tree stage, and the closing run is the first routed build of this structure. The divider takes its clock from the output of the core clock mux, and cfg_clk runs from it to the cfg clock mux beside the AXI4-Lite slave in the north-west corner and on into its own tree.
+core_clk enters at the west edge and runs along a trunk of BUFx12f buffers to the middle of the partition row. Builds after the run of f0bba31 place core_clk and scan_clk side by side on the west edge level with the partitions' north edge (172.6 and 173.7 um), among the AXI4-Lite pins; before, they stood at 88.5 and 215.1 um. The last trunk buffer feeds the top's core clock mux and two branch buffers, each midway between the clock pins of two partitions. The top's registers are balanced to the partition pins' arrival plus the clock tree latency of the partition's slow view, and each SRAM clock pin has a buffer of its own beside it. Builds after the run of f0bba31 also clone each of the top's clock gates whose registers stretch over more than 50 um, one gate for each 50 um (scripts/gate_clones.tcl); no routed build of that structure stands yet. In each partition the bank gate and the gates behind it stand beside the partition's clock mux, the registers that shared a net with those gates hang on clones of the mux and of the bank gate, and only the register nets get trees, so the partition's tree is shallower than in the build of 7a195c5. The plan gives the budget and the structure aimed at (Clock trees), with the fixes of design review R16 to R25. The run records Top clock structure and Partition clock tree give the trials at the tree stage, and the closing run is the first routed build of this structure. The divider takes its clock from the output of the core clock mux, and cfg_clk runs from it to the cfg clock mux beside the AXI4-Lite slave in the north-west corner and on into its own tree.
 
 The insertion delay below is the arrival of the clock's rising edge at the register and SRAM clock pins, from the clock port, with both levels' parasitics (the flat timing session). The middle of a pin's early and late arrival gives the earliest and latest figures, and their difference is the skew. The figures are those of build/reports/clocks.txt in the closing run.
 

@@ -123,7 +123,13 @@ clock pins up to 640.3 ps; scan_clk, whose port stayed at 215.1 um, reached
 the partition pins at 321.3 to 322.6 ps as before). This is a judgement at
 the tree only. The pin row is not changed in the flow: moving core_clk and
 scan_clk there takes the AXI4-Lite pins' places, which the floorplan and
-doc/integration.rst give, and is the next step of the clock_tree row.
+doc/integration.rst give. flow/gf_rx/floorplan.tcl then took that step: it
+inserts core_clk and scan_clk into the west pin row where the row passes the
+partitions' north edge, and on the run's synthesized top its floorplan step
+put them at 172.56 and 173.71 um (the AXI4-Lite pins move by up to 2.3 um),
+with the floorplan check's pin items passing (signal pins within the routing
+layers, SRAM sides, keep-outs, pin sides). Its tree and global route are not
+yet run from a new placement.
 
 The same split in the partition: failed
 ---------------------------------------

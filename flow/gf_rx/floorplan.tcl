@@ -182,9 +182,19 @@ set row_end [expr {($width + $correlation_width) / 2}]
 place_pin_row [ports_in_order {dec_valid dec_first dec_last dec_ready dec_data*}] north \
   [expr {$row_end + 2}] [expr {$width - 2}] M5
 
-# AXI4-Lite, clocks, resets and test west, beside the registers in the north-west corner
-set west [ports_in_order {core_clk rst_n cfg_rst_n cfg_clk_o axi_* scan_clk scan_en scan_mode scan_in* scan_out*}]
-place_pin_row $west west [expr {$height / 3}] [expr {$height - 2}] M4
+# AXI4-Lite, clocks, resets and test west, beside the registers in the
+# north-west corner. core_clk and scan_clk stand side by side level with the
+# partitions' north edge, where their trunks run east along the band above
+# the partition row (doc/plan.rst, Clock trees); at 88.5 um the trunk first
+# ran 87 um north, and with the pin at that level the tree step put every
+# sink about 28.5 ps earlier (run record Clock gate clones)
+set west [ports_in_order {rst_n cfg_rst_n cfg_clk_o axi_* scan_en scan_mode scan_in* scan_out*}]
+set west_from [expr {$height / 3}]
+set west_to [expr {$height - 2}]
+set west_step [expr {($west_to - $west_from) / double([llength $west] + 2)}]
+set clock_index [expr {max(0, round(($stack_top - $west_from) / $west_step - 0.5))}]
+set west [linsert $west $clock_index core_clk scan_clk]
+place_pin_row $west west $west_from $west_to M4
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
