@@ -70,14 +70,41 @@ sessions (the run's log)::
   eco shift SS all: 0 cells added, 0 resized or moved, 0 reconnected, 0 removed
 
 The slow session left 3 slew pins on its own estimates. The route session
-(untouched clock nets keep their wires, every signal net routed again) had
-started when this record was written, at 18:08.
+logged ``the repairs touched 379 cells and nets; 422 untouched nets keep
+their wires (clock)`` and routed in 43 min 41 s at 12 threads (violations
+15,400, 1,700, 1,049, 33, 5, 5, then 0; no antenna violation); the round
+wrote no FAILED mark.
+
+After the round
+---------------
+
+The run's own sign-off of gf_rx had not ended when this record was written.
+Sign-off's timing check (``signoff run signoff/gf_rx.toml --only timing``,
+from the run's checkout, with --out in a folder of its own) on a copy of the
+run's database after the round (6_final.odb and 6_final.* of 18:53) read::
+
+  OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst u_detect/u_corr_store/write_data_q[227]$_DFF_P_/D 0.3246 ns (at most 0.32)
+  OPEN  slack        42 of 45 items passed
+        fail setup/func/SS: -0.028593 ns (at least 0), dec_ready to u_combine/u_output/dec_data[61]$_DFFE_PP_/D; 13 of 14579 endpoints miss, by 0.2434 ns in all
+        fail hold/func/FF: -0.01974 ns (at least 0), u_combine/u_sum/word_valid[0]$_SDFF_PN0_/QN to u_combine/u_even/fetch_valid_q$_SDFF_PN0_/D; 8 of 14579 endpoints miss, by 0.08147 ns in all
+        fail hold/shift/FF: -0.01974 ns (at least 0), the same endpoint; 8 of 13239 endpoints miss
+
+So in this whole run the round with the untouched clock nets' wires kept
+(460e1e8) did not repeat its trial on the copy of the continued run of
+b1e7f9a (setup +7.8 ps, hold +4.8 ps, 4 slew pins): slew fell from 24 pins
+to 1, but setup went from -19.7 ps at the probe (+45.5 ps on the session's
+estimates) to -28.6 ps at the decoder input dec_ready, and hold, which had
+passed at the probe, missed by 19.7 ps at FF on a path into the gated
+registers of u_combine/u_even. The reroute of every signal net took 74 ps from the
+setup path against the session's estimate; the paths were not read further
+in the session. Both stay in the pending rows gf_rx:slack and gf_rx:electrical.
 
 Not run in this record
 ----------------------
 
-The rest of this run (the top's ECO route, GDS, sign-off of gf_rx, the
-hand-off views, the own checks and the reports) had not ended when this
-record was written, and the session's end stops it. No gf_rx figure of this
-run beyond the probe stands here; the README's gf_rx figures stay those of
-the continued run of b1e7f9a.
+The rest of this run (the GDS, the run's own sign-off of gf_rx, the hand-off
+views, the own checks and the reports) had not ended when this record was
+written, and the session's end stops it. The README's gf_rx table figures
+stay those of the continued run of b1e7f9a; this run's figures after the
+round are the ones above.

@@ -48,3 +48,4 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-25,gf_rx,global route (gate clone trial on the placed top of the run of f0bba31),2026-12-25-gate-clones.rst,,,,527.3 x 263.8,,+0.6,,,0,,0,,clock gates cloned for each 50 um of their registers' stretch; latest top sink at global route 726.3 ps (922.3 ps without); global route repair 129 hold buffers (486); estimates; not routed
 2026-12-25,gf_chan,sign-off (run of f0bba31; one invocation from a clean checkout),2026-12-25-run-f0bba31.rst,,,8803,83.7 x 165.5,,+6.7,,,,+4.3,0,0,SIGNOFF PASS (27 passed); the same figures as the run of a882e62
 2026-12-25,gf_rx,ECO probe of the routed top (run of f0bba31),2026-12-25-run-f0bba31.rst,,,,527.3 x 263.8,,-19.7,,,-92.5,,0,0,sign-off's timing check before the ECO round: 19 setup endpoints; 24 slew pins at SS; hold and clocks pass; the round had not ended when recorded
+2026-12-25,gf_rx,after the ECO round (run of f0bba31; sign-off's timing check on a copy of the final database),2026-12-25-run-f0bba31.rst,,,,527.3 x 263.8,,-28.6,,,-243.4,-19.7,0,0,ECO route clean in 44 min keeping 422 untouched clock nets' wires; 1 slew pin at SS (24 at the probe); setup -28.6 ps at dec_ready (13 endpoints); hold -19.7 ps at FF (8); the run's own sign-off had not ended

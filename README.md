@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole runs from a clean checkout are those of **a882e62** (runs/2026-12-24-run-a882e62.rst) and **f0bba31** (runs/2026-12-25-run-f0bba31.rst), each of which gave **SIGNOFF PASS at gf_chan** (27 checks, the same figures); the run of f0bba31 had routed the top (57 minutes, no violation) but not finished its ECO round, gf_rx's sign-off, the own checks and the reports when these figures were written. The latest top is that of the **continued run of b1e7f9a** (runs/2026-12-25-top-eco-margin.rst): the partition of the run of a882e62 and the top that the port-skew trial of b1e7f9a placed and routed, taken through the ECO round with the 45 ps setup margin of ccb6d97, sign-off, the hand-off views, the own checks and the reports by `make signoff` in that build folder. It is not one invocation from a clean checkout. There gf_chan gave SIGNOFF PASS again and gf_rx **SIGNOFF FAIL** on clocks only through the stale pending row gf_rx:clocks (every clocks item passed, and the row is removed), and open on slack (hold -1.7 ps on two endpoints) and electrical (10 slew pins), every other check passing. Rows marked a530ee3 come from the last run whose own checks and reports ended before that. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The latest whole runs from a clean checkout are those of **a882e62** (runs/2026-12-24-run-a882e62.rst) and **f0bba31** (runs/2026-12-25-run-f0bba31.rst), each of which gave **SIGNOFF PASS at gf_chan** (27 checks, the same figures); the run of f0bba31 routed the top (57 minutes, no violation) and its ECO round (44 minutes, no violation), and sign-off's timing check on a copy of its final database read setup -28.6 ps (13 endpoints at dec_ready), hold -19.7 ps at FF (8) and 1 slew pin at SS; its own sign-off of gf_rx, the own checks and the reports had not ended when these figures were written, so the table's gf_rx figures stay those of the continued run of b1e7f9a. The latest top is that of the **continued run of b1e7f9a** (runs/2026-12-25-top-eco-margin.rst): the partition of the run of a882e62 and the top that the port-skew trial of b1e7f9a placed and routed, taken through the ECO round with the 45 ps setup margin of ccb6d97, sign-off, the hand-off views, the own checks and the reports by `make signoff` in that build folder. It is not one invocation from a clean checkout. There gf_chan gave SIGNOFF PASS again and gf_rx **SIGNOFF FAIL** on clocks only through the stale pending row gf_rx:clocks (every clocks item passed, and the row is removed), and open on slack (hold -1.7 ps on two endpoints) and electrical (10 slew pins), every other check passing. Rows marked a530ee3 come from the last run whose own checks and reports ended before that. **The design is not signed off at gf_rx**: each miss below stands in signoff/pending with its figure and cause.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -39,7 +39,7 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 
 Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed with one whole `make signoff` run, hand-off views and reports included (c9e6668, and again a530ee3), hand-off views (`make handoff`), four-instance reports (`make reports`, last at the continued run of b1e7f9a), the integration notes (doc/integration.rst, at the closing run's figures), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS from one `make signoff` invocation on a clean checkout of a882e62)**, DRC, LVS and routing at both levels, scan and reset simulations, the top's port skew (core_clk 31.9 ps after the ECO round, with the chain ends of b1e7f9a), the top's setup (+10.5 ps), cfg_clk insertion (703.6 ps).
 
-Open, each in signoff/pending with its figure: the top's hold (-1.7 ps on two endpoints) and ten slew pins after its ECO round, whose route session routed every net again and so moved clock trunks and signal nets between layers (its setup margin of 45 ps closed setup). The trials of runs/2026-12-25-eco-wires-trunk-width.rst found that wider repair margins (40% of slew, 12 ps of hold) and keeping every untouched net's wire (DRT-1231 again) fail; the route session now keeps the wires of the untouched clock nets alone (460e1e8), which in a trial on a copy of the continued run gave setup +7.8 ps and hold +4.8 ps at sign-off's timing check (every slack item passing) and 4 slew pins at SS, to be confirmed by a whole run. Flat hold in mode shift behind the scan_clk skew between the partitions (the scan_clk trunk of 87aa42a is in the flow, not yet routed); core_clk insertion and skew through the hierarchy (the trunk's double width of 87aa42a is not a width that the kit's table allows and its trial's route kept 162 violations on the trunk nets; at double spacing, 9db5c09, the partition pins come at 323 to 353 ps at global route, and the table's next widths overflowed global route; the partition's delay chains remain, and the u_even gated branch is the subject of the gate clones below). The whole run started in a clean checkout of f817ba5 (brought to 460e1e8) ended with the previous session before its top was placed; the whole run of f0bba31 (runs/2026-12-25-run-f0bba31.rst) repeated the partition's sign-off exactly and had routed the top when these figures were written. Its tree step showed the top's registers 84 ps after the partition leaves, behind five delay buffers that the tree builder had inserted to match the gated net of u_combine/u_even (854 registers over 114 um); cloning the top's clock gates for each 50 um of their registers' stretch (4aa7c2a) took the top's latest sink at global route from 922.3 to 726.3 ps on a copy of that run (runs/2026-12-25-gate-clones.rst), and the floorplan now places core_clk and scan_clk level with the partitions' north edge, which brought every sink about 28.5 ps earlier at the tree step of a trial; a later whole run must confirm both.
+Open, each in signoff/pending with its figure: the top's hold (-1.7 ps on two endpoints) and ten slew pins after its ECO round, whose route session routed every net again and so moved clock trunks and signal nets between layers (its setup margin of 45 ps closed setup). The trials of runs/2026-12-25-eco-wires-trunk-width.rst found that wider repair margins (40% of slew, 12 ps of hold) and keeping every untouched net's wire (DRT-1231 again) fail; the route session now keeps the wires of the untouched clock nets alone (460e1e8), which in a trial on a copy of the continued run gave setup +7.8 ps and hold +4.8 ps at sign-off's timing check (every slack item passing) and 4 slew pins at SS; the whole run of f0bba31 did not repeat that (setup -28.6 ps, hold -19.7 ps, 1 slew pin after its round). Flat hold in mode shift behind the scan_clk skew between the partitions (the scan_clk trunk of 87aa42a is in the flow, not yet routed); core_clk insertion and skew through the hierarchy (the trunk's double width of 87aa42a is not a width that the kit's table allows and its trial's route kept 162 violations on the trunk nets; at double spacing, 9db5c09, the partition pins come at 323 to 353 ps at global route, and the table's next widths overflowed global route; the partition's delay chains remain, and the u_even gated branch is the subject of the gate clones below). The whole run started in a clean checkout of f817ba5 (brought to 460e1e8) ended with the previous session before its top was placed; the whole run of f0bba31 (runs/2026-12-25-run-f0bba31.rst) repeated the partition's sign-off exactly and had routed the top when these figures were written. Its tree step showed the top's registers 84 ps after the partition leaves, behind five delay buffers that the tree builder had inserted to match the gated net of u_combine/u_even (854 registers over 114 um); cloning the top's clock gates for each 50 um of their registers' stretch (4aa7c2a) took the top's latest sink at global route from 922.3 to 726.3 ps on a copy of that run (runs/2026-12-25-gate-clones.rst), and the floorplan now places core_clk and scan_clk level with the partitions' north edge, which brought every sink about 28.5 ps earlier at the tree step of a trial; a later whole run must confirm both.
 
 ## Use
 
