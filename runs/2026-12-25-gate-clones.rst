@@ -128,8 +128,22 @@ inserts core_clk and scan_clk into the west pin row where the row passes the
 partitions' north edge, and on the run's synthesized top its floorplan step
 put them at 172.56 and 173.71 um (the AXI4-Lite pins move by up to 2.3 um),
 with the floorplan check's pin items passing (signal pins within the routing
-layers, SRAM sides, keep-outs, pin sides). Its tree and global route are not
-yet run from a new placement.
+layers, SRAM sides, keep-outs, pin sides). From that floorplan, a new
+placement of the run's synthesized top and the tree step with the clones
+(3 threads, the committed scripts) logged::
+
+  clock gate clones: u_combine/u_even/u_gate/u_icg, 854 loads over 118.9 x 108.3 um, 3 groups
+  clock gate clones: u_combine/u_odd/u_gate/u_icg, 854 loads over 127.6 x 109.1 um, 3 groups
+  clock gate clones: u_detect/u_selection/u_gate/u_icg, 666 loads over 81.0 x 37.8 um, 2 groups
+  [INFO CTS-0036]  inserted 18 delay buffers
+  clock balance: partition pins 257.5 ps, view 310.2 to 368.0 ps, top registers 620.5 ps, target 596.6 ps
+
+with the top's registers at a mean of 620.3 ps (latest 652.4 ps), the gated
+branches at 590.8 to 639.7 ps and the SRAM clock pins at up to 645.5 ps: the
+latest sink 127 ps earlier than the run's 779.4 ps at the same step, but
+the registers 24 ps after the target, which the balance step cannot take
+back (it only delays). Global route and the later stages were not run from
+this placement.
 
 The same split in the partition: failed
 ---------------------------------------
