@@ -309,7 +309,7 @@ rst_n and cfg_rst_n are asynchronous, asserted low. Each reaches only a two-stag
    * - rst_n
      - everything: the register file and every setting, the detection state and the accumulator regions, each partition (its own reset flop, asserted at once and released one core_clk edge after the top's), each lane receiver, the AXI4-Lite slave
      - dec_valid is 0 from the third core cycle; the AXI4-Lite readies and responses are 0 at once; cfg_clk_o stops low
-     - cfg_clk_o restarts, and the readies rise at its third rising edge; every panel joins at the first slot header of its lanes
+     - cfg_clk_o restarts, and the readies rise at its third rising edge; every panel joins at a slot header as the interface specification gives (Resets)
    * - cfg_rst_n
      - the AXI4-Lite slave alone
      - the readies and responses are 0 at once, a transfer in progress gets no response; cfg_clk_o, the settings and the datapath keep running
@@ -317,13 +317,13 @@ rst_n and cfg_rst_n are asynchronous, asserted low. Each reaches only a two-stag
    * - LANE_RESET bit k
      - lane k's buffer, pointers and deskew state, after the panel has left the active mask
      - lane k's words are dropped and its panel is out of the sum
-     - the panel rejoins at a slot header that its lanes and the active panels reach with the same slot number
+     - the panel rejoins at a slot header as the interface specification gives (Detection and accumulation, Panels)
    * - lane k's clock stopped
      - as LANE_RESET bit k, until the clock runs again
      - as LANE_RESET bit k
      - as LANE_RESET bit k
 
-A recommended sequence is to start core_clk and every lane clock, assert rst_n and cfg_rst_n for at least 20 core_clk cycles, release them, wait for axi_awready and axi_arready, and program the registers before the first slot header that should be received. The fabric receives no cfg_clk_o edge while rst_n is asserted. The clock-presence flops of the lane receivers are reset by rst_n alone, so a lane clock that starts after the release is still seen, and its panel joins at the next header.
+A recommended sequence is to start core_clk and every lane clock, assert rst_n and cfg_rst_n for at least 20 core_clk cycles, release them, wait for axi_awready and axi_arready, and program the registers before the first slot header that should be received. The fabric receives no cfg_clk_o edge while rst_n is asserted. The clock-presence flops of the lane receivers are reset by rst_n alone, so a lane clock that starts after the release is still seen, and its panel joins as a restarted lane's panel rejoins (Detection and accumulation, Panels).
 
 Power grid and bumps
 --------------------

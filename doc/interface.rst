@@ -154,7 +154,7 @@ A word is taken on the rising edge of lane{k}_rclk when lane{k}_valid is 1.
 
 Each slot on a lane is one header followed by 14 symbols of ``12 x CARRIER`` RE words each, symbol by symbol, subcarrier 0 first. Every lane carries the same number of words between headers, at no more than 0.707 words a core cycle. Lanes may be skewed against each other by up to 8 words. Words that arrive while their lane is in reset are dropped.
 
-A lane must deliver every word while its clock runs. Words may be lost only in a clock stop that lasts longer than 12 core cycles (about 8.5 lane words), which the receiver detects. A shorter stop that loses words is not detected, and the panel's positions are paired wrongly until the next slot header, where the lanes are found misaligned and resynchronized.
+A lane must deliver every word while its clock runs. Words may be lost only in a clock stop that lasts longer than 12 core cycles (about 8.5 lane words). A stop is measured between two rising edges of the lane clock. One longer than 12 core cycles is always detected, one of 11 to 12 cycles may be, since the clock is sampled on core_clk, and one of 11 cycles or less never is. A detected stop acts as a longer one. A stop that loses words and is not detected leaves the panel's positions paired wrongly until the next slot header, where the lanes are found misaligned and resynchronized.
 
 Slot structure
 --------------
@@ -202,7 +202,7 @@ Selection. After the correlations of symbol 11, each device admitted in this slo
 
 Accumulation. The payload positions of an occasion that holds a device are accumulated into its region. Word ``w = device x 192 + index / 3`` holds the sums of indices ``3 x (index / 3)`` to ``3 x (index / 3) + 2``. A device is accumulated over REPETITIONS slots, its admission slot included. Its region is read out after the last of them and is free again once its last beat is taken.
 
-Panels. A panel contributes to a position only while it is in the active mask. A panel whose lane clock stops, or whose lane is soft-reset, leaves the active mask within 16 cycles of the last word. It rejoins at a slot header that its lanes and the active panels reach with the same slot number.
+Panels. A panel contributes to a position only while it is in the active mask. A panel whose lane clock stops, or whose lane is soft-reset, leaves the active mask within 16 cycles of the last word. It rejoins only at a slot header that its lanes and the active panels reach with the same slot number. It rejoins at the first such header that reaches its lanes 40 cycles or more after its lane clock runs again and its LANE_RESET bit is 0, and may rejoin at an earlier one.
 
 Decoder output
 --------------
@@ -261,7 +261,7 @@ The registers are read and written over AXI4-Lite on cfg_clk. The operating sett
      - CARRIER
      - RW
      - 264
-     - 8:0 carrier width in PRBs
+     - 8:0 carrier width in PRBs, at most 264
    * - 0x008
      - OCCASIONS
      - RW
@@ -320,7 +320,7 @@ The registers are read and written over AXI4-Lite on cfg_clk. The operating sett
 
 Address bits 11:2 select a register, and bits 1:0 are ignored. Writes to read-only and unmapped offsets change nothing and are answered OKAY. The byte strobes select the bytes of a register that a write changes, and a field that spans two bytes (CARRIER, FIRST) is merged bit by bit. STATUS_CLEAR acts only on the bits of byte 0 that are strobed. Fields read back as written, so REPETITIONS and WIDTH may read a value that acts as another.
 
-Settings take effect as follows: CARRIER and OCCASIONS at the next slot header, SCRAMBLE_h at the next DMRS symbol, THRESHOLD at the next admission decision, REPETITIONS at the next admission, LANE_RESET at once. A held device keeps the REPETITIONS of its admission. DETECTIONS counts one admission for each device admitted, including one that is later released without output, and none for a replacement. It counts one drop for each occasion and DMRS symbol whose leader is above the threshold while no region is free, so an occasion held out for a whole slot counts four drops.
+Settings take effect as follows: CARRIER and OCCASIONS at the next slot header; SCRAMBLE_h at DMRS symbol 3k+2 when written before the first word of symbol 3k+1 arrives, from the DMRS symbol after it when written more than 40 cycles after that word, and at either in between; THRESHOLD at the next admission decision; REPETITIONS at the next admission; LANE_RESET at once. A held device keeps the REPETITIONS of its admission. DETECTIONS counts one admission for each device admitted, including one that is later released without output, and none for a replacement. It counts one drop for each occasion and DMRS symbol whose leader is above the threshold while no region is free, so an occasion held out for a whole slot counts four drops.
 
 Transfers and ordering
 ----------------------
@@ -346,6 +346,8 @@ The slave takes one write and one read at a time, and the two are independent. A
      - the flag stays set
    * - a read of LANE_STATUS, HIGH_WATER_LO or HIGH_WATER_HI issued after the response of a STATUS_CLEAR write
      - shows the clear
+   * - a read of LANE_STATUS, HIGH_WATER_LO or HIGH_WATER_HI issued before the response of a STATUS_CLEAR write
+     - shows the value before or after the clear
    * - LANE_RESET bit k cleared while lane k's clock is stopped, or the clock restarting while the bit is 1
      - the lane stays in reset until both have ended
    * - several occasions above the threshold after one DMRS symbol
@@ -383,7 +385,7 @@ Resets
      - as the soft reset, once; the overflow flag of lane k is set
      - as the soft reset
 
-rst_n and cfg_rst_n are asserted asynchronously and released through two-stage synchronizers, and the clocks must run while they are asserted. The slave is in reset whenever either is asserted. After the release of either, axi_awready, axi_wready and axi_arready rise at the third rising edge of cfg_clk, and an access presented from the first cycle after the release is taken at the fourth. After rst_n each panel joins at the first slot header of its lanes. An access in the first cycle after a reset ends is accepted and completes normally.
+rst_n and cfg_rst_n are asserted asynchronously and released through two-stage synchronizers, and the clocks must run while they are asserted. The slave is in reset whenever either is asserted. After the release of either, axi_awready, axi_wready and axi_arready rise at the third rising edge of cfg_clk, and an access presented from the first cycle after the release is taken at the fourth. After rst_n each panel joins at the first slot header that reaches its lanes 40 cycles or more after the release, or at an earlier one. An access in the first cycle after a reset ends is accepted and completes normally.
 
 cfg_clk, and with it cfg_clk_o, stops low while rst_n is asserted. It falls at the latest on the second core_clk rising edge after rst_n falls. Its first rising edge after the release is the third core_clk rising edge after rst_n rises, or the fourth when rst_n rises within the recovery window of a core_clk edge. From then on cfg_clk runs at core_clk / 2, rising with a core_clk rising edge. cfg_rst_n does not stop it.
 

@@ -77,7 +77,7 @@ Each rule below closes a failure that one of the models showed when the rule was
 - A DOWN partition discards both lanes on its own (R8). Otherwise the running lane fills while its partner is stopped.
 - A stop is acted on in the cycle the monitor reports it, even if the clock runs again at once. The lane control samples the monitor every cycle, so a restart cannot hide a stop whose words were lost.
 
-A lane clock may stop at any time, but the receiver can only see a stop that lasts longer than the monitor's 12 cycles (about 8.5 lane words). A lane must therefore deliver every word while its clock runs and may lose words only in a stop that long. A shorter stop that loses words leaves that lane one or more words behind its partner, and positions are paired wrongly until the next header, where the partition finds the lanes misaligned and resynchronizes. In the unit testbench a stop of 7 words that the monitor did not see gave wrongly paired positions up to the next header. The top-level testbench keeps to this rule: its short clock gaps lose no words.
+A lane clock may stop at any time. The monitor counts core cycles between changes of the synchronized toggle, so a stop of G core cycles between two rising edges of the lane clock is seen as floor(G) or ceil(G) cycles: one longer than the monitor's 12 cycles (about 8.5 lane words) is always detected, one of 11 to 12 cycles may be, and one of 11 cycles or less never is. A lane must therefore deliver every word while its clock runs and may lose words only in a stop longer than 12 cycles. A stop that loses words and is not detected leaves that lane one or more words behind its partner, and positions are paired wrongly until the next header, where the partition finds the lanes misaligned and resynchronizes. In the unit testbench a stop of 7 words that the monitor did not see gave wrongly paired positions up to the next header. The top-level testbench keeps to this rule: its short clock gaps lose no words.
 
 Latency
 -------
