@@ -10,12 +10,15 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The figures below come from the whole run of **f0bba31**, the latest that has ended (runs/2026-12-25-run-f0bba31.rst): `make signoff NUM_CORES=12` from a clean checkout into an empty build folder, stopped by the session's end after the top's ECO round and started again in the same checkout and build folder in the next session, which built only the rest (the top's GDS, both sign-off runs, the hand-off views, the own checks and the reports). It gave **SIGNOFF PASS at gf_chan** (27 checks) and **SIGNOFF FAIL at gf_rx**: the check levels failed only because the restart began both sign-off runs together (it passed once the partition's run had ended, and mk/signoff.mk now orders them), and slack and electrical are open; every other check of gf_rx passed. **The design is not signed off at gf_rx**: each miss stands in signoff/pending with its figure, cause and attempts. A second whole run, of **f415800** (runs/2026-12-25-run-f415800.rst, one invocation from a clean checkout, with the top's gate clones and the clock ports at the partitions' north edge), gave **SIGNOFF PASS at gf_chan** again. After the top's ECO round gf_rx met setup at every corner (+26.8 ps at SS) and missed hold by 0.1 ps at FF on one endpoint and the slew limit on one pin (0.3315 ns), and its sign-off of gf_rx ended **SIGNOFF OPEN** with 27 checks passing and only slack and electrical open; its flat func session at SS passed (setup +14.4 ps, hold +16.6 ps) and put core_clk at 717.3 ps with 118.0 ps of skew; its other own checks, hand-off views and reports had not ended when the session's work was landed, so the other own-check rows stay at the run of f0bba31. Rows marked a530ee3 or a4a355e come from the last run that measured them.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The figures below come from the whole run of **f0bba31**, the latest that has ended (runs/2026-12-25-run-f0bba31.rst): `make signoff NUM_CORES=12` from a clean checkout into an empty build folder, stopped by the session's end after the top's ECO round and started again in the same checkout and build folder in the next session, which built only the rest (the top's GDS, both sign-off runs, the hand-off views, the own checks and the reports). It gave **SIGNOFF PASS at gf_chan** (27 checks) and **SIGNOFF FAIL at gf_rx**: the check levels failed only because the restart began both sign-off runs together (it passed once the partition's run had ended, and mk/signoff.mk now orders them), and slack and electrical are open; every other check of gf_rx passed. **The design is not signed off at gf_rx**: each miss stands in signoff/pending with its figure, cause and attempts. A second whole run, of **f415800** (runs/2026-12-25-run-f415800.rst, one invocation from a clean checkout, with the top's gate clones and the clock ports at the partitions' north edge), gave **SIGNOFF PASS at gf_chan** again. After the top's ECO round gf_rx met setup at every corner (+26.8 ps at SS) and missed hold by 0.1 ps at FF on one endpoint and the slew limit on one pin (0.3315 ns), and its sign-off of gf_rx ended **SIGNOFF OPEN** with 27 checks passing and only slack and electrical open; its flat func session at SS passed (setup +14.4 ps, hold +16.6 ps) and put core_clk at 717.3 ps with 118.0 ps of skew; its other own checks, hand-off views and reports had not ended when the session's work was landed, so the other own-check rows stay at the run of f0bba31. Rows marked a530ee3 or a4a355e come from the last run that measured them. The locked limits carry the planned cell counts since 2de58bf: those verdicts were given under the earlier size bars (78,000 and 49,500 logic cells), and against the new ones (39,000 and 24,750) size fails at both levels (gf_chan:size, gf_rx:size; runs/2026-12-26-size-trials.rst).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from one invocation on clean checkouts of a882e62, f0bba31 (before its restart) and f415800 (setup +3.7 ps, hold +5.8 ps) | f0bba31, f415800 | closed |
-| sign-off, gf_rx | SIGNOFF PASS | SIGNOFF OPEN in the run of f415800: 27 checks pass, slack (hold -0.1 ps) and electrical (1 slew pin) open; in the run of f0bba31 SIGNOFF FAIL: levels (the restart's race, passes alone), open slack and electrical; lock, size, design, structure, placement, bench, equiv, coverage, grid, parasitics, corners, crossings, macros, gatesim, power, ir, exceptions, constrained, sdc, clocks, rtl, mutants, lvs, routing, goals pass; drc clean on the 287 of 1,431 windows that sign-off draws | f415800, f0bba31 | open |
+| sign-off, gf_chan | SIGNOFF PASS | SIGNOFF PASS, 27 checks, from one invocation on clean checkouts of a882e62, f0bba31 (before its restart) and f415800 (setup +3.7 ps, hold +5.8 ps), under the earlier limits whose size bar was 78,000 cells; against the locked limits of 2de58bf (bar 39,000) its size check fails (gf_chan:size) | f0bba31, f415800 | open (size) |
+| sign-off, gf_rx | SIGNOFF PASS | SIGNOFF OPEN in the run of f415800: 27 checks pass, slack (hold -0.1 ps) and electrical (1 slew pin) open; in the run of f0bba31 SIGNOFF FAIL: levels (the restart's race, passes alone), open slack and electrical; lock, design, structure, placement, bench, equiv, coverage, grid, parasitics, corners, crossings, macros, gatesim, power, ir, exceptions, constrained, sdc, clocks, rtl, mutants, lvs, routing, goals pass; drc clean on the 287 of 1,431 windows that sign-off draws | f415800, f0bba31 | open |
+| cells, gf_chan | about 26,000 a partition (sign-off's bar: 39,000 logic cells, buffers and ties aside) | 51,485 logic cells synthesized (58,010 in all, 8,217 flops); 57,437 after detailed placement, taps included | f0bba31, 2de58bf | open |
+| cells, gf_rx's own | about 16,500 (sign-off's bar: 24,750 logic cells) | 33,500 logic cells synthesized (36,578 in all, 6,428 flops) | f0bba31 | open |
+| cells, in all | about 120,500 placed | 239,440 logic cells synthesized, 268,618 in all (four partitions and the top's own) | f0bba31 | open |
 | core_clk setup, SS | slack >= 0 | gf_chan +3.7 ps; gf_rx +26.8 ps after the ECO round (-23.0 ps at its probe); -28.6 ps in the run of f0bba31 | f415800 | met |
 | hold, every mode and corner | slack >= 0 | gf_chan +5.8 ps; gf_rx -0.1 ps (-0.000114 ns) at FF on 1 endpoint (u_combine/u_sum/word_sums[105] to u_combine/u_odd/fetch_sums_q[105]) after the ECO round (-6.3 ps on 19 at its probe); -19.7 ps in the run of f0bba31 | f415800 | gf_chan met; gf_rx open |
 | slew and capacitance | 320 ps, Liberty's capacitance | gf_chan met; gf_rx 1 pin at 0.3315 ns at SS (14 at the ECO probe), capacitance met | f415800 | gf_chan met; gf_rx slew open |
@@ -38,7 +41,7 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 
 Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed by whole `make signoff` runs with hand-off views, own checks and four-instance reports (c9e6668, a530ee3, f0bba31), the integration notes (doc/integration.rst), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS from one `make signoff` invocation on clean checkouts of a882e62 and f0bba31)**, DRC, LVS and routing at both levels, scan and reset simulations, flat timing in mode shift, the clock-pin slew and port skew, cfg_clk and lane insertion.
 
-Open, each in signoff/pending with its figure, cause and attempts: the top's hold (-0.1 ps on one endpoint) and one slew pin after its ECO round in the run of f415800 (gf_rx:slack, gf_rx:electrical, eco_round): the round's route session routes every signal net again from a new global route, which moves repaired paths against the sessions' estimates (by 8.1 ps of hold in that run, by up to 74 ps of setup in the run of f0bba31); the top's repair at global route now aims at a 30 ps setup margin and a 30% slew margin (15c42b3), which no whole run has carried yet; flat func timing (the same top paths, and one partition-to-top path 8.3 ps short); core_clk insertion and skew through the hierarchy (clock_tree): about 150 ps of fixed path and four tree levels in the partition (349 to 394 ps of its own), and 257 to 290 ps from the port to the partition pins at the top. The top's gate clones (4aa7c2a) and the clock ports at the partitions' north edge (5d7e0b6) are in the run of f415800, whose sign-off, own checks and reports had not ended when these figures were written.
+Open, each in signoff/pending with its figure, cause and attempts: the cell counts (gf_chan:size, gf_rx:size), about twice the plan at both levels, against the locked bars of 1.5 times the plan, which the design misses since they were locked (2de58bf): synthesis-only trials put the cause in the ABC speed script, the kept small arithmetic modules and the registers with their inverters, and found a synthesis that brings the partition under its bar on ideal wires, which no placed or routed run has yet carried, and none that brings the top under its own; the top's hold (-0.1 ps on one endpoint) and one slew pin after its ECO round in the run of f415800 (gf_rx:slack, gf_rx:electrical, eco_round): the round's route session routes every signal net again from a new global route, which moves repaired paths against the sessions' estimates (by 8.1 ps of hold in that run, by up to 74 ps of setup in the run of f0bba31); the top's repair at global route now aims at a 30 ps setup margin and a 30% slew margin (15c42b3), which no whole run has carried yet; flat func timing (the same top paths, and one partition-to-top path 8.3 ps short); core_clk insertion and skew through the hierarchy (clock_tree): about 150 ps of fixed path and four tree levels in the partition (349 to 394 ps of its own), and 257 to 290 ps from the port to the partition pins at the top. The top's gate clones (4aa7c2a) and the clock ports at the partitions' north edge (5d7e0b6) are in the run of f415800, whose sign-off, own checks and reports had not ended when these figures were written.
 
 ## Use
 
