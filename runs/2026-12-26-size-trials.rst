@@ -97,6 +97,57 @@ enable flops. No setting tried reaches 24,750: the best, 29,355 to 29,535,
 leaves 4,600 to 4,800 over, at a cost of about 101 ps register to register
 on ideal wires. The rest needs fewer registers in the RTL.
 
+Placed trial of the partition
+-----------------------------
+
+The "clock cells kept, relaxed" synthesis was taken through the project's
+flow of gf_chan to global route (``make grt-chan NUM_CORES=4`` in a scratch
+clone whose flow/gf_chan/synth.mk named a synthesis script that sources the
+flow's own with the relaxed ABC script, SYNTH_MINIMUM_KEEP_SIZE = 1000000000,
+SYNTH_HIER_SEPARATOR = / and the 25 clock_gate and clock_mux instances in
+SYNTH_KEEP_MODULES), against the same steps of the whole run of 2de58bf on
+the committed synthesis. No hook needed a change: the constraints and the
+scan and clock scripts found the same objects (6 first-stage pins a Gray
+bus, 1,056 lane buffer cells, 202 deskew registers) with no "not found"
+warning. Setup at SS and hold at FF were read in sessions of the project's
+own with the stage's constraints; at global route with its guides.
+
+==========================  ====================  ====================
+stage                       committed synthesis   trial synthesis
+==========================  ====================  ====================
+cells at the floorplan      59,976                40,676
+cell area, utilization      7,880 um2, 59%        5,726 um2, 43%
+after detailed placement    57,437, 61%           41,787, 47%
+after the tree step         62,791, 66%           46,432, 52%
+at global route             63,042, 66.5%         46,681, 52%
+core_clk register to        +38 ps                +130 ps
+register at global route
+core_clk endpoints under    418                   316
+200 ps at global route
+hold at global route (FF)   +10.9 ps              +11.8 ps
+overflow                    0                     0
+wirelength                  325,721 um            255,367 um
+SLVT share                  24.0%                 13.3%
+==========================  ====================  ====================
+
+Both runs miss core_clk setup at the same place before routing, the top's
+inputs (wgt_est_*, cfg_*) whose port hold margin puts delay cells on them
+(-284 ps committed, -246 ps trial, in the sessions' reading). The trial's
+tightest register paths moved: u_corr_bank/stage_word[13] to
+u_corr_bank/u_energy/partial[15] (+130 ps), and at the tree step
+u_cfg/soft_reset[1] to u_lanes/u_deskew/positions[10] (+56 ps, against
++107 ps for the committed worst there), which global-route repair cleared.
+Flattening merged 198 registers (u_weight/partial 96, u_energy 74,
+u_cinit 28), which equivalence would have to confirm. Detailed routing, the
+ECO round, sign-off and the top were not run. Sign-off's size check of the
+trial's synthesized netlist read 37,962 cells (at most 39,000).
+
+The trial cannot stand in the frozen outline: the project's floorplan check
+on its placed database fails the starting utilization (42.7% of the core,
+against the specification's 58%), so the smaller netlist needs a core of
+about 9,900 um2 (some 70 x 141 um), which moves the partition row and the
+top's floorplan with it.
+
 What follows
 ------------
 
@@ -104,8 +155,10 @@ The partition's "clock cells kept, relaxed" trial meets its bar on the
 synthesized netlist (37,962) with the same worst slack on ideal wires, but
 with 992 endpoints under 400 ps against 648, fewer buffers for the
 floorplan's repair to start from, and a routed margin of a few ps in the
-committed runs (+3.7 ps at SS in the run of f415800). Whether it closes
-after placement, the tree and routing is the next measurement; adopting it
-needs a synthesis script of the project's own (ORFS has no setting for the
-ABC script) and a whole run of both levels. Both size misses stand in
+committed runs (+3.7 ps at SS in the run of f415800). Through global route
+it times at least as well as the committed synthesis (above), but at 42.7%
+starting utilization in the frozen outline; adopting it needs a synthesis
+script of the project's own (ORFS has no setting for the ABC script), a
+partition outline derived again at 58% with the top's floorplan after it,
+and a whole run of both levels. Both size misses stand in
 signoff/pending (gf_chan:size, gf_rx:size).
