@@ -88,7 +88,40 @@ define eco_round
 	fi
 endef
 
-.PHONY: eco-chan eco-rx
+# Finishing step after the round: sign-off's timing check reads the level
+# again, and each mode with a setup, hold or slew miss at SS or FF gets one
+# session that swaps cells between threshold flavors (scripts/eco_vt_finish.tcl),
+# which moves no cell and no wire; the final report follows a swap. A failed
+# step leaves the level as it was before it and fails make signoff at its end
+define eco_finish
+	rm -rf $(FLOW_DIR)/$(1)/finish $(FLOW_DIR)/$(1)/finish.done && mkdir -p $(FLOW_DIR)/$(1)/finish
+	signoff run signoff/$(1).toml --only timing --out $(FLOW_DIR)/$(1)/finish/probe -D flow=$(FLOW_DIR) \
+	  $(if $(filter gf_rx,$(1)),-D chan_flow=$(FLOW_DIR)) > $(FLOW_DIR)/$(1)/finish/probe.log 2>&1 || true
+	grep -q '^[A-Z]* *slack ' $(FLOW_DIR)/$(1)/finish/probe.log || { tail -n 20 $(FLOW_DIR)/$(1)/finish/probe.log; false; }
+	cp $(call results,$(1))/6_1_fill.odb $(FLOW_DIR)/$(1)/finish/6_1_fill.before.odb
+	modes=; for mode in func shift; do \
+	  grep -Eq "fail .*\<(setup|hold|slew)/$$mode/(SS|FF)\>" $(FLOW_DIR)/$(1)/finish/probe.log && modes="$$modes $$mode"; \
+	done; \
+	grep -E "fail .*/TT\>" $(FLOW_DIR)/$(1)/finish/probe.log | sed 's/^/finish $(1): not mended here: /'; \
+	echo "finish $(1): $${modes:-nothing to mend}"; \
+	failed=; \
+	for mode in $$modes; do \
+	  log=$(FLOW_DIR)/$(1)/finish/$$mode.log; \
+	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/eco_vt_finish.tcl ECO_MODE=$$mode \
+	    ECO_PROBE=$(CURDIR)/$(FLOW_DIR)/$(1)/finish/probe tcl > $$log 2>&1 || { tail -n 40 $$log; failed=$$log; break; }; \
+	  grep "^finish" $$log; \
+	done; \
+	if [ -n "$$failed" ]; then \
+	  echo "finish $(1) failed in $$failed: the level keeps its database from before the step" \
+	    | tee $(FLOW_DIR)/$(1)/finish/FAILED; \
+	  cp $(FLOW_DIR)/$(1)/finish/6_1_fill.before.odb $(call results,$(1))/6_1_fill.odb; \
+	elif cat $(FLOW_DIR)/$(1)/finish/*.log | grep -q "^finish [a-z]*: [1-9][0-9]* cells changed flavor"; then \
+	  $(call orfs,$(1)) do-6_final.sdc do-6_report; \
+	fi
+	date > $(FLOW_DIR)/$(1)/finish.done
+endef
+
+.PHONY: eco-chan eco-rx finish-chan finish-rx
 eco-chan:
 	$(call eco_round,gf_chan)
 
@@ -139,7 +172,13 @@ $(chan)/6_final.odb: $(chan)/5_route.odb $(call content,scripts/eco_repair.tcl s
 	$(call orfs,gf_chan) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_round,gf_chan)
 
-$(chan)/6_final.gds: $(chan)/6_final.odb
+$(FLOW_DIR)/gf_chan/finish.done: $(chan)/6_final.odb $(call content,scripts/eco_vt_finish.tcl)
+	$(call eco_finish,gf_chan)
+
+finish-chan: $(FLOW_DIR)/gf_chan/finish.done
+
+# the finishing step comes first, and redoes the GDS only where it swapped cells
+$(chan)/6_final.gds: $(chan)/6_final.odb | $(FLOW_DIR)/gf_chan/finish.done
 	$(call orfs,gf_chan) do-gds
 
 grt-chan: $(chan)/5_1_grt.odb
@@ -149,7 +188,8 @@ gds-chan: $(chan)/6_final.gds
 
 # partition views from the routed block with its extracted parasitics, one
 # corner a session
-$(views)/gf_chan_%.lib: $(chan)/6_final.odb $(call content,scripts/write_views.tcl constraints/gf_chan_func.sdc)
+$(views)/gf_chan_%.lib: $(chan)/6_final.odb $(call content,scripts/write_views.tcl constraints/gf_chan_func.sdc) \
+  | $(FLOW_DIR)/gf_chan/finish.done
 	mkdir -p $(views)
 	$(call orfs,gf_chan) VIEW_ODB=$(CURDIR)/$(chan)/6_final.odb VIEW_SPEF=$(CURDIR)/$(chan)/6_final.spef \
 	  VIEW_DIR=$(CURDIR)/$(views) VIEW_CORNER=$* views
@@ -205,7 +245,12 @@ $(rx)/6_final.odb: $(rx)/5_route.odb $(call content,scripts/eco_repair.tcl scrip
 	$(call orfs,gf_rx) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	$(call eco_round,gf_rx)
 
-$(rx)/6_final.gds: $(rx)/6_final.odb $(chan)/6_final.gds
+$(FLOW_DIR)/gf_rx/finish.done: $(rx)/6_final.odb $(call content,scripts/eco_vt_finish.tcl)
+	$(call eco_finish,gf_rx)
+
+finish-rx: $(FLOW_DIR)/gf_rx/finish.done
+
+$(rx)/6_final.gds: $(rx)/6_final.odb $(chan)/6_final.gds | $(FLOW_DIR)/gf_rx/finish.done
 	$(call orfs,gf_rx) do-gds
 
 cts-rx: $(rx)/4_cts.odb

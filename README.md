@@ -54,6 +54,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 | `make place` | both levels through global placement |
 | `make gds-chan gds-rx views-chan` | each level to GDS, and the partition's timing views from its routed database |
 | `make signoff` | both levels to GDS, `signoff run` at both levels (recorded in runs/signoff.csv), the hand-off views, the project's own checks and the four-instance reports; `FLOW_DIR` names the build folder |
+| `make finish-chan finish-rx` | the finishing step after a level's ECO round: sign-off's timing check reads the routed level again, and a setup, hold or slew miss at SS or FF is mended by swapping cells between threshold flavors, which moves no cell and no wire (scripts/eco_vt_finish.tcl); part of `make signoff` |
 | `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlists, SPEF and SDC of both levels with a manifest, in build/handoff; `HANDOFF_FROM` names the flow folder to read |
 | `make reports` | timing, Gray buses, clock insertion and static drop across u_chan0 to u_chan3, in build/reports, from the checks' flat sessions and the sign-off runs |
 | `make checks`, `make checks-fail` | the project's own checks on the final databases, and their failing cases |
