@@ -56,3 +56,8 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-25,gf_chan,sign-off (run of f415800; one invocation from a clean checkout),2026-12-25-run-f415800.rst,,,8804,83.7 x 165.5,,+3.7,,,,+5.8,0,0,SIGNOFF PASS (27 passed)
 2026-12-25,gf_rx,ECO probe of the routed top (run of f415800; gate clones and moved clock ports),2026-12-25-run-f415800.rst,,,,527.3 x 263.8,,-23.0,,,-99.1,-6.3,0,0,sign-off's timing check before the round: 10 setup and 19 hold endpoints; 14 slew pins at SS; clocks pass; 165 hold buffers at global route
 2026-12-25,gf_rx,after the ECO round (run of f415800; the run's own sign-off lines),2026-12-25-run-f415800.rst,,,,527.3 x 263.8,,+26.8,,,,-0.1,0,0,setup met at every corner; hold -0.114 ps at FF on 1 endpoint; 1 slew pin at 0.3315 ns; drc and lvs had not ended when recorded
+2026-12-26,gf_chan,synthesis trial (every module flattened but the clock cells; relaxed ABC script),2026-12-26-size-trials.rst,40647,8019,,,,,,,,,,,37962 logic cells (sign-off's bar 39000); committed synthesis 51485
+2026-12-26,gf_chan,global route trial of that synthesis (frozen outline),2026-12-26-size-trials.rst,46681,,6937,83.7 x 165.5,52,,,,,+11.8,0,,register paths +130 ps against +38 ps; starting utilization 42.7% fails the floorplan check
+2026-12-26,gf_chan,ECO probe (run of 2de58bf),2026-12-26-run-2de58bf.rst,,,,83.7 x 165.5,,-371.6,,,,-3.5,0,0,the same as the run of f415800 on the same inputs; 6 slew pins
+2026-12-26,gf_chan,finishing step trial on the database before the round (run of 2de58bf),2026-12-26-finishing-step.rst,,,,83.7 x 165.5,,-371.6,,,,+1.9,0,,8 cells swapped between flavors for hold and slew alone; sign-off's timing check read hold +1.898 ps and no slew pin
+2026-12-26,gf_rx,global route (run of 2de58bf; setup margin 30 ps and slew margin 30%),2026-12-26-run-2de58bf.rst,39835,,,527.3 x 263.8,,+22.3,,,,,0,,320 repair buffers and 170 hold buffers; the same as the trial on the tree-step database of f415800

@@ -1,0 +1,61 @@
+Whole run of 2de58bf
+====================
+
+``make signoff NUM_CORES=12`` started at 08:33 from a clean clone of commit
+2de58bf into an empty build folder on a new machine, in one invocation. Its
+inputs are those of the run of f415800 with the top's repair margins at
+global route (15c42b3) and the locked limits that carry the planned cell
+counts (2de58bf). The machine was shared with synthesis and placement trials
+(runs/2026-12-26-size-trials.rst), the finishing step's trial
+(runs/2026-12-26-finishing-step.rst) and two CI runs, all at 4 threads or
+fewer; the run itself was not touched (its checkout was moved to a later
+commit for some minutes and put back at 2de58bf before any of its later
+steps had read its makefiles).
+
+Timeline (build folder dates)::
+
+  partition  08:36 synthesized   08:54 placed   09:07 tree   09:30 global route   10:29 routed   12:08 ECO round routed   12:15 GDS   12:18 views
+  top        08:37 synthesized   12:48 placed   12:56 tree   13:15 global route
+
+The partition's route took 59 minutes against 35.5 in the run of f415800,
+while the trials ran beside it.
+
+Synthesis
+---------
+
+The same netlists as in the runs of f0bba31 and f415800 (the same RTL and
+synthesis): gf_chan 58,010 cells (8,217 flops; u_corr_bank 22,049,
+u_weight 17,963, u_lanes 13,474, u_chan_est 3,084), gf_rx 36,592 cells of
+its own as scripts/synth_counts.py sums them (u_detect 16,900, u_combine
+16,854).
+
+The partition
+-------------
+
+Its ECO probe read what it read in the run of f415800 on the same inputs:
+setup -371.6 ps at SS on the wgt_est_data inputs (96 endpoints), six slew
+pins at up to 0.324 ns, hold -3.5 ps at FF (3 endpoints). Its round made
+the same repairs (``5 cells added, 277 resized or moved, 50 reconnected`` at
+SS, ``7 cells added`` at FF) and routed clean.
+
+The run's sign-off of gf_chan, in the lines that had come when this record
+was written::
+
+  PASS  lock, placement, structure, design, grid, bench, coverage, crossings, equiv
+  OPEN  size         1 of 2 items passed
+        fail cells: 51485 cells (at most 39000), buffers and ties aside; 26000 planned [open: ...]
+
+The top
+-------
+
+At global route, with the repair margins of 15c42b3 (30 ps of setup, 30% of
+slew)::
+
+  repair_design  Inserted 320 buffers in 271 nets.
+  hold           Inserted 170 hold buffers.   Total cells: 39835
+  setup +22.3 ps at SS, no overflow
+
+the same figures as the trial on the tree-step database of f415800
+(runs/2026-12-25-finishing-round.rst), against +0.18 ps and 165 hold buffers
+in the run of f415800. Its detailed route had begun when this record was
+written.
