@@ -48,9 +48,9 @@ FORCE:
 # make signoff at its end
 eco_steps = grep -q "fail slew/[a-z]*/TT: [0-9.]* ps" $(1) && echo clock:TT; \
   for mode in func shift; do \
-  grep -q "fail [a-z_]*/$$mode/SS:" $(1) && echo $$mode:SS; \
-  grep -q "fail \(setup\|hold\)/$$mode/TT:" $(1) && echo $$mode:TT; \
-  grep -q "fail [a-z_]*/$$mode/FF:" $(1) && echo $$mode:FF; done; true
+  grep -Eq "fail .*\<[a-z_]+/$$mode/SS\>" $(1) && echo $$mode:SS; \
+  grep -Eq "fail .*\<(setup|hold)/$$mode/TT\>" $(1) && echo $$mode:TT; \
+  grep -Eq "fail .*\<[a-z_]+/$$mode/FF\>" $(1) && echo $$mode:FF; done; true
 
 define eco_round
 	rm -rf $(FLOW_DIR)/$(1)/eco && mkdir -p $(FLOW_DIR)/$(1)/eco
