@@ -38,12 +38,18 @@ pins at up to 0.324 ns, hold -3.5 ps at FF (3 endpoints). Its round made
 the same repairs (``5 cells added, 277 resized or moved, 50 reconnected`` at
 SS, ``7 cells added`` at FF) and routed clean.
 
-The run's sign-off of gf_chan, in the lines that had come when this record
-was written::
+The run's sign-off of gf_chan (started after its GDS, about 12:16, ended
+about 32 minutes later)::
 
-  PASS  lock, placement, structure, design, grid, bench, coverage, crossings, equiv
-  OPEN  size         1 of 2 items passed
+  OPEN  size         1 of 2 items passed, 57 s
         fail cells: 51485 cells (at most 39000), buffers and ties aside; 26000 planned [open: ...]
+  PASS  slack        42 of 42 items passed
+  ...
+  SIGNOFF OPEN gf_chan (not signed off): 26 passed; open: size; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+with setup +3.694 ps and hold +5.782 ps (runs/signoff.csv), the figures of
+the run of f415800. Every check but size passed, drc, lvs, ir, gatesim,
+mutants and rtl among them.
 
 The top
 -------

@@ -1,18 +1,18 @@
 name,figure,value
 gf_chan,bench_re_per_cycle,1.412
-gf_chan,cell_area_um2,8802.97
+gf_chan,cell_area_um2,8803.96
 gf_chan,core_area_um2,13337.2
 gf_chan,die_area_um2,13853.2
 gf_chan,excepted_endpoints,488
 gf_chan,exceptions,18
-gf_chan,hold_slack_ns,0.004306
+gf_chan,hold_slack_ns,0.005782
 gf_chan,max_delays_ns,3.1626
 gf_chan,period_ns,0.9042
-gf_chan,power_mw,12.0583
-gf_chan,setup_slack_ns,0.006711
+gf_chan,power_mw,12.0621
+gf_chan,setup_slack_ns,0.003694
 gf_chan,synth_cells,58010
 gf_chan,timed_endpoints,32938
-gf_chan,wire_length_um,228526
+gf_chan,wire_length_um,228414
 gf_rx,bench_re_per_cycle,1.412
 gf_rx,cell_area_um2,5795.89
 gf_rx,core_area_um2,137381
