@@ -50,8 +50,8 @@ about 32 minutes later)::
 with setup +3.694 ps and hold +5.782 ps (runs/signoff.csv), the figures of
 the run of f415800. Every check but size passed, drc, lvs, ir, gatesim,
 mutants and rtl among them. runs/signoff.csv holds gf_chan's figures from
-this run and gf_rx's from the run of f0bba31, the last whose sign-off of
-gf_rx recorded them.
+this run and gf_rx's from the run of f0bba31 (those that the run of
+f415800 recorded in its own checkout were not carried over).
 
 The top
 -------
