@@ -83,3 +83,42 @@ cells in 15 minutes (hold buffers on the input ports, RVT to LVT) and was
 stopped by hand; with a 4-minute budget it swapped 50 and took the worst
 port path from -365.5 to -329.6 ps. The step is meant for the last few misses
 after the round, not for misses of that size; hence its time budget.
+
+Trial on the top, in place of the round
+---------------------------------------
+
+The top of the whole run of 2de58bf reached its ECO probe with setup
+-1.3 ps on 2 endpoints, hold -8.2 ps on 20 endpoints at FF and no slew pin
+(runs/2026-12-26-run-2de58bf.rst). On a copy of that routed database (the
+round's 6_1_fill.before.odb), the step's sessions ran with the probe as
+their timing, by hand, beside the run's own round::
+
+  finish func before: setup -0.0013 ns at SS, hold -0.0082 ns at FF, 0 slew and 0 capacitance violations
+  finish: hold at u_combine/u_odd/g_saturate[0].total[3]$_DFF_P_/SI (0.9 ps): no swap of its 3 cells (SDFHx1_ASAP7_75t_L, BUFx2_ASAP7_75t_R, HB4xp67_ASAP7_75t_R) kept
+  finish func after: setup 0.0001 ns at SS, hold 0.0007 ns at FF, 0 slew and 0 capacitance violations
+  finish func: 20 cells changed flavor
+  finish shift before: setup 1.6712 ns at SS, hold 0.0023 ns at FF, 0 slew and 0 capacitance violations
+  finish shift: 0 cells changed flavor
+
+Seventeen of the 20 swaps put launching flops from LVT to RVT (mostly
+u_combine/u_output/fifo_data_q, u_combine/u_sum/word_sums and
+u_combine/u_output/read_address), two slowed gates on hold paths
+(u_combine/u_odd/_5847_ INVx8 LVT to RVT, u_combine/u_odd/_4312_ OA211x2
+SLVT to LVT) and one sped the setup path (u_combine/u_even/place8771 BUFx3
+LVT to SLVT). After the flow's final report of that database, sign-off's
+timing check read::
+
+  PASS  parasitics, corners, exceptions, clocks, constrained, sdc
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row gf_rx:electrical: remove the row
+  FAIL  slack        45 of 46 items passed
+        fail pending/*: nothing fails under the pending row gf_rx:slack: remove the row
+  figures: period_ns=0.9042 setup_slack_ns=0.000106 hold_slack_ns=0.000722 timed_endpoints=28194 ...
+
+that is, setup +0.106 ps and hold +0.722 ps, the session's own figures, and
+no slew or capacitance pin: every slack and electrical item passes, with
+no cell moved and no wire changed after the routing of the run. The margins
+are thin (a fraction of a ps), and the sequence was run by hand: the flow
+of make signoff still runs the round first, whose route session routes
+every signal net again, and then this step. The run's own round had not
+ended when the run was stopped (runs/2026-12-26-run-2de58bf.rst).

@@ -65,5 +65,27 @@ slew)::
 
 the same figures as the trial on the tree-step database of f415800
 (runs/2026-12-25-finishing-round.rst), against +0.18 ps and 165 hold buffers
-in the run of f415800. Its detailed route had begun when this record was
-written.
+in the run of f415800. Detailed routing ended clean at 14:33 after 77
+minutes (violations 16,185, 2,106, 1,611, 53, 11, 11, then 0; 35.5 minutes
+in the run of f415800), at 22.9 GB.
+
+The ECO probe (sign-off's timing check of the routed top, 14:50 to 15:01)::
+
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row gf_rx:electrical: remove the row
+  OPEN  slack        42 of 45 items passed
+        fail setup/func/SS: -0.001307 ns (at least 0), u_combine/u_even/return_valid$_SDFF_PN0_/QN to u_combine/u_output/fifo_data_q[0][253]$_DFFE_PP_/D; 2 of 14584 endpoints miss
+        fail hold/func/FF: -0.008193 ns (at least 0), u_combine/u_output/fifo_data_q[0][114]$_DFFE_PP_/QN to u_combine/u_odd/add_old_q[1]$_DFF_P_/SI; 20 of 14584 endpoints miss
+        fail hold/shift/FF: -0.008193 ns (the same endpoint), 20 of 13244 endpoints miss
+
+So with the margins at global route the routed top had no slew pin over the
+limit and missed setup by 1.3 ps on 2 endpoints, against -23.0 ps on 10
+endpoints and 14 slew pins at the probe of the run of f415800; hold missed
+by 8.2 ps on 20 endpoints (-6.3 ps on 19). Clocks, constraints and the rest
+of the timing group passed.
+
+The run's own round then repaired (``41 cells added, 19 resized or moved,
+151 reconnected`` at SS; ``97 cells added`` at FF) and began its route
+session at 15:07, which routes every signal net again. It had not ended
+when this record was written, nor had the top's GDS, its sign-off, the
+hand-off views, the own checks and the reports.

@@ -62,3 +62,5 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-26,gf_chan,finishing step trial on the database before the round (run of 2de58bf),2026-12-26-finishing-step.rst,,,,83.7 x 165.5,,-371.6,,,,+1.9,0,,8 cells swapped between flavors for hold and slew alone; sign-off's timing check read hold +1.898 ps and no slew pin
 2026-12-26,gf_rx,global route (run of 2de58bf; setup margin 30 ps and slew margin 30%),2026-12-26-run-2de58bf.rst,39835,,,527.3 x 263.8,,+22.3,,,,,0,,320 repair buffers and 170 hold buffers; the same as the trial on the tree-step database of f415800
 2026-12-26,gf_chan,sign-off (run of 2de58bf; one invocation from a clean checkout),2026-12-26-run-2de58bf.rst,,,8804,83.7 x 165.5,,+3.7,,,,+5.8,0,0,SIGNOFF OPEN (26 passed; size open at 51485 logic cells against 39000)
+2026-12-26,gf_rx,ECO probe of the routed top (run of 2de58bf; margins at global route),2026-12-26-run-2de58bf.rst,,,,527.3 x 263.8,,-1.3,,,,-8.2,0,0,2 setup and 20 hold endpoints; no slew pin; routed clean in 77 minutes
+2026-12-26,gf_rx,finishing step by hand on that routed top in place of the round (copy),2026-12-26-finishing-step.rst,,,,527.3 x 263.8,,+0.1,,,,+0.7,0,,20 cells swapped between flavors; sign-off's timing check: setup +0.106 ps and hold +0.722 ps and no slew pin
