@@ -86,6 +86,9 @@ of the timing group passed.
 
 The run's own round then repaired (``41 cells added, 19 resized or moved,
 151 reconnected`` at SS; ``97 cells added`` at FF) and began its route
-session at 15:07, which routes every signal net again. It had not ended
-when this record was written, nor had the top's GDS, its sign-off, the
-hand-off views, the own checks and the reports.
+session at 15:07, which routes every signal net again. The run was stopped
+by hand at 15:32, in that route session, since it could not end before the
+session did, to free the machine for the sign-off of the finishing step's
+copy (runs/2026-12-26-finishing-step.rst). The top's round, GDS and
+sign-off, the hand-off views, the own checks and the reports of this run
+did not run to their end.
