@@ -122,3 +122,17 @@ are thin (a fraction of a ps), and the sequence was run by hand: the flow
 of make signoff still runs the round first, whose route session routes
 every signal net again, and then this step. The run's own round had not
 ended when the run was stopped (runs/2026-12-26-run-2de58bf.rst).
+
+The flow's GDS step then wrote that copy's GDS, and the whole sign-off of
+gf_rx ran on it (``signoff run signoff/gf_rx.toml --record`` in a clean
+clone of 08a2142 whose pending list had the rows gf_rx:slack and
+gf_rx:electrical taken out, with the run's partition as chan_flow). In the
+lines that had come when this was written (16:03, 1,456 s in)::
+
+  OPEN  size         1 of 2 items passed
+        fail cells: 33500 cells (at most 24750), buffers and ties aside; 16500 planned [open: ...]
+  PASS  lock, design, placement, structure, bench, coverage, equiv, grid, parasitics,
+        electrical (13 of 13), slack (45 of 45), corners, crossings, macros, gatesim, power, rtl
+
+so slack and electrical pass in the whole sign-off as well; this copy is a
+by-hand sequence, not the flow of make signoff.
