@@ -132,7 +132,11 @@ lines that had come when this was written (16:03, 1,456 s in)::
   OPEN  size         1 of 2 items passed
         fail cells: 33500 cells (at most 24750), buffers and ties aside; 16500 planned [open: ...]
   PASS  lock, design, placement, structure, bench, coverage, equiv, grid, parasitics,
-        electrical (13 of 13), slack (45 of 45), corners, crossings, macros, gatesim, power, rtl
+        electrical (13 of 13), slack (45 of 45), corners, crossings, macros, gatesim, power, rtl,
+        exceptions, clocks, constrained, sdc, lvs, ir (by 2,158 s, 16:13)
 
-so slack and electrical pass in the whole sign-off as well; this copy is a
+drc, routing, mutants, levels and goals had not ended at 16:13, when the
+session's work was landed, so no verdict was read;
+
+slack and electrical pass in the whole sign-off as well. This copy is a
 by-hand sequence, not the flow of make signoff.
