@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The figures below come from the whole run of **f0bba31**, the latest that has ended (runs/2026-12-25-run-f0bba31.rst): `make signoff NUM_CORES=12` from a clean checkout into an empty build folder, stopped by the session's end after the top's ECO round and started again in the same checkout and build folder in the next session, which built only the rest (the top's GDS, both sign-off runs, the hand-off views, the own checks and the reports). It gave **SIGNOFF PASS at gf_chan** (27 checks) and **SIGNOFF FAIL at gf_rx**: the check levels failed only because the restart began both sign-off runs together (it passed once the partition's run had ended, and mk/signoff.mk now orders them), and slack and electrical are open; every other check of gf_rx passed. **The design is not signed off at gf_rx**: each miss stands in signoff/pending with its figure, cause and attempts. A second whole run, of **f415800** (runs/2026-12-25-run-f415800.rst, one invocation from a clean checkout, with the top's gate clones and the clock ports at the partitions' north edge), gave **SIGNOFF PASS at gf_chan** again. After the top's ECO round gf_rx met setup at every corner (+26.8 ps at SS) and missed hold by 0.1 ps at FF on one endpoint and the slew limit on one pin (0.3315 ns), and its sign-off of gf_rx ended **SIGNOFF OPEN** with 27 checks passing and only slack and electrical open; its flat func session at SS passed (setup +14.4 ps, hold +16.6 ps) and put core_clk at 717.3 ps with 118.0 ps of skew; its other own checks, hand-off views and reports had not ended when the session's work was landed, so the other own-check rows stay at the run of f0bba31. Rows marked a530ee3 or a4a355e come from the last run that measured them. The locked limits carry the planned cell counts since 2de58bf: those verdicts were given under the earlier size bars (78,000 and 49,500 logic cells), and against the new ones (39,000 and 24,750) size fails at both levels (gf_chan:size, gf_rx:size; runs/2026-12-26-size-trials.rst). A third whole run, of **2de58bf** (runs/2026-12-26-run-2de58bf.rst; the margins at global route of 15c42b3 and the new limits), had not ended when these figures were written: its partition repeated the run of f415800 (setup +3.7 ps, hold +5.8 ps) and its sign-off ended **SIGNOFF OPEN at gf_chan** with 26 checks passing and size alone open (51,485 logic cells, at most 39,000), and its top reached global route at +22.3 ps of setup (+0.18 ps in the run of f415800) with no overflow, routed clean, and read at its ECO probe setup -1.3 ps (2 endpoints), hold -8.2 ps at FF (20) and no slew pin. The run was stopped in its round's route, which could not end before the session did. On a copy of that routed top, the finishing step's swaps of 20 cells between threshold flavors, run by hand in place of the round, gave **setup +0.106 ps, hold +0.722 ps and no slew pin in sign-off's timing check** (runs/2026-12-26-finishing-step.rst), and the whole sign-off of that copy passed every check that had ended by 16:13 (slack, electrical, lvs, ir, clocks, equiv, gatesim and 15 more) with size open, drc, routing, mutants, levels and goals still running; make signoff itself still runs the round first, so the top is not signed off.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The figures below come from the whole run of **f0bba31**, the latest that has ended (runs/2026-12-25-run-f0bba31.rst): `make signoff NUM_CORES=12` from a clean checkout into an empty build folder, stopped by the session's end after the top's ECO round and started again in the same checkout and build folder in the next session, which built only the rest (the top's GDS, both sign-off runs, the hand-off views, the own checks and the reports). It gave **SIGNOFF PASS at gf_chan** (27 checks) and **SIGNOFF FAIL at gf_rx**: the check levels failed only because the restart began both sign-off runs together (it passed once the partition's run had ended, and mk/signoff.mk now orders them), and slack and electrical are open; every other check of gf_rx passed. **The design is not signed off at gf_rx**: each miss stands in signoff/pending with its figure, cause and attempts. A second whole run, of **f415800** (runs/2026-12-25-run-f415800.rst, one invocation from a clean checkout, with the top's gate clones and the clock ports at the partitions' north edge), gave **SIGNOFF PASS at gf_chan** again. After the top's ECO round gf_rx met setup at every corner (+26.8 ps at SS) and missed hold by 0.1 ps at FF on one endpoint and the slew limit on one pin (0.3315 ns), and its sign-off of gf_rx ended **SIGNOFF OPEN** with 27 checks passing and only slack and electrical open; its flat func session at SS passed (setup +14.4 ps, hold +16.6 ps) and put core_clk at 717.3 ps with 118.0 ps of skew; its other own checks, hand-off views and reports had not ended when the session's work was landed, so the other own-check rows stay at the run of f0bba31. Rows marked a530ee3 or a4a355e come from the last run that measured them. The locked limits carry the planned cell counts since 2de58bf: those verdicts were given under the earlier size bars (78,000 and 49,500 logic cells), and against the new ones (39,000 and 24,750) size fails at both levels (gf_chan:size, gf_rx:size; runs/2026-12-26-size-trials.rst). A third whole run, of **2de58bf** (runs/2026-12-26-run-2de58bf.rst; the margins at global route of 15c42b3 and the new limits), had not ended when these figures were written: its partition repeated the run of f415800 (setup +3.7 ps, hold +5.8 ps) and its sign-off ended **SIGNOFF OPEN at gf_chan** with 26 checks passing and size alone open (51,485 logic cells, at most 39,000), and its top reached global route at +22.3 ps of setup (+0.18 ps in the run of f415800) with no overflow, routed clean, and read at its ECO probe setup -1.3 ps (2 endpoints), hold -8.2 ps at FF (20) and no slew pin. The run was stopped in its round's route, which could not end before the session did. On a copy of that routed top, the finishing step's swaps of 20 cells between threshold flavors, run by hand in place of the round, gave **setup +0.106 ps, hold +0.722 ps and no slew pin in sign-off's timing check** (runs/2026-12-26-finishing-step.rst), and the whole sign-off of that copy passed every check that had ended by 16:13 (23 checks: slack, electrical, lvs, ir, clocks, equiv, gatesim and 16 more) with size open, drc, routing, mutants, levels and goals still running; make signoff itself still runs the round first, so the top is not signed off.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
