@@ -88,37 +88,38 @@ define eco_round
 	fi
 endef
 
-# Finishing step after the round: sign-off's timing check reads the level
-# again, and each mode with a setup, hold or slew miss at SS or FF gets one
-# session that swaps cells between threshold flavors (scripts/eco_vt_finish.tcl),
-# which moves no cell and no wire; the final report follows a swap. A failed
-# step leaves the level as it was before it and fails make signoff at its end
+# Finishing step, in the folder $(2) of the level's flow folder: sign-off's
+# timing check reads the level again, and each mode with a setup, hold or slew
+# miss at SS or FF gets one session that swaps cells between threshold flavors
+# (scripts/eco_vt_finish.tcl), which moves no cell and no wire; the final
+# report follows a swap. A failed step leaves the level as it was before it
+# and fails make signoff at its end
 define eco_finish
-	rm -rf $(FLOW_DIR)/$(1)/finish $(FLOW_DIR)/$(1)/finish.done && mkdir -p $(FLOW_DIR)/$(1)/finish
-	signoff run signoff/$(1).toml --only timing --out $(FLOW_DIR)/$(1)/finish/probe -D flow=$(FLOW_DIR) \
-	  $(if $(filter gf_rx,$(1)),-D chan_flow=$(FLOW_DIR)) > $(FLOW_DIR)/$(1)/finish/probe.log 2>&1 || true
-	grep -q '^[A-Z]* *slack ' $(FLOW_DIR)/$(1)/finish/probe.log || { tail -n 20 $(FLOW_DIR)/$(1)/finish/probe.log; false; }
-	cp $(call results,$(1))/6_1_fill.odb $(FLOW_DIR)/$(1)/finish/6_1_fill.before.odb
+	rm -rf $(FLOW_DIR)/$(1)/$(2) $(FLOW_DIR)/$(1)/$(2).done && mkdir -p $(FLOW_DIR)/$(1)/$(2)
+	signoff run signoff/$(1).toml --only timing --out $(FLOW_DIR)/$(1)/$(2)/probe -D flow=$(FLOW_DIR) \
+	  $(if $(filter gf_rx,$(1)),-D chan_flow=$(FLOW_DIR)) > $(FLOW_DIR)/$(1)/$(2)/probe.log 2>&1 || true
+	grep -q '^[A-Z]* *slack ' $(FLOW_DIR)/$(1)/$(2)/probe.log || { tail -n 20 $(FLOW_DIR)/$(1)/$(2)/probe.log; false; }
+	cp $(call results,$(1))/6_1_fill.odb $(FLOW_DIR)/$(1)/$(2)/6_1_fill.before.odb
 	modes=; for mode in func shift; do \
-	  grep -Eq "fail .*\<(setup|hold|slew)/$$mode/(SS|FF)\>" $(FLOW_DIR)/$(1)/finish/probe.log && modes="$$modes $$mode"; \
+	  grep -Eq "fail .*\<(setup|hold|slew)/$$mode/(SS|FF)\>" $(FLOW_DIR)/$(1)/$(2)/probe.log && modes="$$modes $$mode"; \
 	done; \
-	grep -E "fail .*/TT\>" $(FLOW_DIR)/$(1)/finish/probe.log | sed 's/^/finish $(1): not mended here: /'; \
+	grep -E "fail .*/TT\>" $(FLOW_DIR)/$(1)/$(2)/probe.log | sed 's/^/finish $(1): not mended here: /'; \
 	echo "finish $(1): $${modes:-nothing to mend}"; \
 	failed=; \
 	for mode in $$modes; do \
-	  log=$(FLOW_DIR)/$(1)/finish/$$mode.log; \
+	  log=$(FLOW_DIR)/$(1)/$(2)/$$mode.log; \
 	  $(call orfs,$(1)) TCL=$(CURDIR)/scripts/eco_vt_finish.tcl ECO_MODE=$$mode \
-	    ECO_PROBE=$(CURDIR)/$(FLOW_DIR)/$(1)/finish/probe tcl > $$log 2>&1 || { tail -n 40 $$log; failed=$$log; break; }; \
+	    ECO_PROBE=$(CURDIR)/$(FLOW_DIR)/$(1)/$(2)/probe tcl > $$log 2>&1 || { tail -n 40 $$log; failed=$$log; break; }; \
 	  grep "^finish" $$log; \
 	done; \
 	if [ -n "$$failed" ]; then \
 	  echo "finish $(1) failed in $$failed: the level keeps its database from before the step" \
-	    | tee $(FLOW_DIR)/$(1)/finish/FAILED; \
-	  cp $(FLOW_DIR)/$(1)/finish/6_1_fill.before.odb $(call results,$(1))/6_1_fill.odb; \
-	elif cat $(FLOW_DIR)/$(1)/finish/*.log | grep -q "^finish [a-z]*: [1-9][0-9]* cells changed flavor"; then \
+	    | tee $(FLOW_DIR)/$(1)/$(2)/FAILED; \
+	  cp $(FLOW_DIR)/$(1)/$(2)/6_1_fill.before.odb $(call results,$(1))/6_1_fill.odb; \
+	elif cat $(FLOW_DIR)/$(1)/$(2)/*.log | grep -q "^finish [a-z]*: [1-9][0-9]* cells changed flavor"; then \
 	  $(call orfs,$(1)) do-6_final.sdc do-6_report; \
 	fi
-	date > $(FLOW_DIR)/$(1)/finish.done
+	date > $(FLOW_DIR)/$(1)/$(2).done
 endef
 
 .PHONY: eco-chan eco-rx finish-chan finish-rx
@@ -173,7 +174,7 @@ $(chan)/6_final.odb: $(chan)/5_route.odb $(call content,scripts/eco_repair.tcl s
 	$(call eco_round,gf_chan)
 
 $(FLOW_DIR)/gf_chan/finish.done: $(chan)/6_final.odb $(call content,scripts/eco_vt_finish.tcl)
-	$(call eco_finish,gf_chan)
+	$(call eco_finish,gf_chan,finish)
 
 finish-chan: $(FLOW_DIR)/gf_chan/finish.done
 
@@ -240,13 +241,19 @@ $(rx)/5_1_grt.odb: $(rx)/4_cts.odb $(call content,flow/gf_rx/pre_global_route.tc
 $(rx)/5_route.odb: $(rx)/5_1_grt.odb
 	$(call orfs,gf_rx) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# at the top a finishing step comes before the round as well: its swaps move
+# no wire, while the round's route session routes every signal net again and
+# undoes part of its own repairs there (signoff/pending, eco_round), so the
+# round repairs only what the swaps leave, and the finishing step after it
+# reads the level once more
 $(rx)/6_final.odb: $(rx)/5_route.odb $(call content,scripts/eco_repair.tcl scripts/eco_clock.tcl scripts/eco_route.tcl \
-    scripts/eco_names.tcl scripts/eco_legalize.tcl)
+    scripts/eco_names.tcl scripts/eco_legalize.tcl scripts/eco_vt_finish.tcl)
 	$(call orfs,gf_rx) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call eco_finish,gf_rx,prefinish)
 	$(call eco_round,gf_rx)
 
 $(FLOW_DIR)/gf_rx/finish.done: $(rx)/6_final.odb $(call content,scripts/eco_vt_finish.tcl)
-	$(call eco_finish,gf_rx)
+	$(call eco_finish,gf_rx,finish)
 
 finish-rx: $(FLOW_DIR)/gf_rx/finish.done
 

@@ -14,7 +14,7 @@ signoff:
 	$(MAKE) signoff-rx || status=1; \
 	$(MAKE) -j2 -k handoff checks check-scan-enable-fails assertion-fails scan-sim reset-sim || status=1; \
 	$(MAKE) reports || status=1; \
-	for failed in $(FLOW_DIR)/*/eco/FAILED $(FLOW_DIR)/*/finish/FAILED; do test -f $$failed && cat $$failed && status=1; done; \
+	for failed in $(FLOW_DIR)/*/eco/FAILED $(FLOW_DIR)/*/prefinish/FAILED $(FLOW_DIR)/*/finish/FAILED; do test -f $$failed && cat $$failed && status=1; done; \
 	exit $$status
 
 signoff-chan: $(chan)/6_final.gds
