@@ -3,7 +3,7 @@ Integration
 
 gf_rx is delivered as one hard block of 527.256 x 263.790 um in the ASAP7 kit, routed on M1 to M7 with its supply grid on M7 to M9. It holds four copies of the hardened channel partition gf_chan (u_chan0 to u_chan3, west to east along the south edge), ten SRAM macros and about 40,300 placed cells of its own. The chip places gf_rx as a macro, feeds its supply through bumps on M9, and routes its own signals over the block in the third of the M7 tracks that the block leaves free. The ports, the lane word format, the decoder stream and the registers are specified in the interface specification (Interface, sections Ports of gf_rx, Lane words, Decoder output, Registers and Partition gf_chan), which this document does not repeat.
 
-Every measured figure in this document comes from the latest whole run, ``make signoff`` from a clean checkout of commit f0bba31 into an empty build folder (run record Whole run of f0bba31). The end of a session stopped that run after the top's ECO round, and its ``make signoff`` was started again in the same checkout over the same build folder, where it built only the rest: the top's GDS, both sign-off runs, the hand-off views, the project's own checks and the reports. The figures are read from that run's sign-off reports, its four-instance reports, its hand-off views with their manifest and the routed databases from which the views were written. A figure from another run names its commit. gf_chan gives SIGNOFF PASS in this run, and gf_rx is not signed off (Open items). Release 1.0 was cut from the closing run of commit c9e6668 (run record Closing run), whose views differ from those described here. The later commits 4aa7c2a and 5d7e0b6 change the top's clock gates and clock pins. Neither has a finished routed run, and no figure here comes from them.
+Every measured figure in this document comes from the latest whole run, ``make signoff`` from a clean checkout of commit f0bba31 into an empty build folder (run record Whole run of f0bba31). The end of a session stopped that run after the top's ECO round, and its ``make signoff`` was started again in the same checkout over the same build folder, where it built only the rest: the top's GDS, both sign-off runs, the hand-off views, the project's own checks and the reports. The figures are read from that run's sign-off reports, its four-instance reports, its hand-off views with their manifest and the routed databases from which the views were written. A figure from another run names its commit. The block is signed off at neither level under the locked limits, since the cell counts of both levels exceed sign-off's size bars (Open items). Release 1.0 was cut from the closing run of commit c9e6668 (run record Closing run), whose views differ from those described here. The later commits 4aa7c2a and 5d7e0b6 change the top's clock gates and clock pins. Neither has a finished routed run, and no figure here comes from them.
 
 Hand-off views
 --------------
@@ -523,7 +523,7 @@ The worst setup paths into u_chan0 and u_chan1 run from u_detect/u_estimate/mess
 Open items
 ----------
 
-The block is not signed off at gf_rx. In the run of f0bba31 gf_chan gives SIGNOFF PASS with 27 checks passed, and gf_rx gives SIGNOFF FAIL. The top's check levels failed only because the restart began both sign-off runs together, so the top's run read the partition's run folder while the partition's new run had emptied it. Run alone once the partition's run had ended, levels passes, and ``make signoff`` now starts the top's sign-off only after the partition's. The top's checks slack and electrical are open, and its other 26 checks pass. Of the project's own checks, flat timing in mode func and the clock tree fail. The Gray bus, utilization, SLVT share, lane latency and scan enable checks pass, as do the scan shift and four-state reset simulations and the static drop report. Each miss below but the levels check stands in signoff/pending with its figure, cause and attempts. Figures of gf_rx's sign-off rest on the partition's timing models and are estimates.
+The block is signed off at neither level. The locked limits allow 1.5 times the planned cell count, 39,000 logic cells for gf_chan and 24,750 for the top's own logic, and both levels exceed it. gf_chan passes every sign-off check but size: in the run of f0bba31 it gave SIGNOFF PASS with 27 checks under the earlier bar of 78,000 logic cells, and in the run of 2de58bf, under the locked bar, SIGNOFF OPEN with 26 checks passed and size open. In the run of f0bba31 gf_rx gives SIGNOFF FAIL. The top's check levels failed only because the restart began both sign-off runs together, so the top's run read the partition's run folder while the partition's new run had emptied it. Run alone once the partition's run had ended, levels passes, and ``make signoff`` now starts the top's sign-off only after the partition's. The top's checks slack and electrical are open, and its other 26 checks pass. Of the project's own checks, flat timing in mode func and the clock tree fail. The Gray bus, utilization, SLVT share, lane latency and scan enable checks pass, as do the scan shift and four-state reset simulations and the static drop report. Each miss below but the levels check stands in signoff/pending with its figure, cause and attempts. Figures of gf_rx's sign-off rest on the partition's timing models and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -532,6 +532,10 @@ The block is not signed off at gf_rx. In the run of f0bba31 gf_chan gives SIGNOF
      - figure in the run of f0bba31
      - cause
      - effect at the chip
+   * - cell counts
+     - gf_chan 51,485 logic cells (buffers and ties aside) against sign-off's bar of 39,000; the top's own logic 33,500 against 24,750; 268,618 cells in all, the four partitions and the top's own, against about 120,500 placed cells in the specification (the figures of sign-off's size check in the runs of f0bba31 and 2de58bf)
+     - synthesis with the ABC speed script, whose mapping rounds duplicate logic; the small arithmetic modules kept as modules of their own, so that their constant rows are not simplified; and flops whose cells give only an inverted output, which brings about 4,300 inverters to the partition's 8,217 flops and about 2,700 to the top's 6,428 (signoff/pending, gf_chan:size and gf_rx:size)
+     - none on the outlines, which meet the specification at its starting utilization (Outline and pins); leakage and switching power follow the larger count, so the chip's power budget takes the measured figures (Power grid and bumps) and not the planned size
    * - top setup
      - -28.6 ps at SS (13 endpoints), dec_ready to u_combine/u_output/dec_data[61]; +72.4 ps at TT and +130.4 ps at FF
      - the ECO round's route session routes every signal net again from a new global route, and this reroute took 74 ps from the path against the slow session's estimate of +45.5 ps (-19.7 ps at the probe before the round)

@@ -10,7 +10,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 ## Targets and results
 
-Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The figures below come from the whole run of **f0bba31**, the latest that has ended (runs/2026-12-25-run-f0bba31.rst): `make signoff NUM_CORES=12` from a clean checkout into an empty build folder, stopped by the session's end after the top's ECO round and started again in the same checkout and build folder in the next session, which built only the rest (the top's GDS, both sign-off runs, the hand-off views, the own checks and the reports). It gave **SIGNOFF PASS at gf_chan** (27 checks) and **SIGNOFF FAIL at gf_rx**: the check levels failed only because the restart began both sign-off runs together (it passed once the partition's run had ended, and mk/signoff.mk now orders them), and slack and electrical are open; every other check of gf_rx passed. **The design is not signed off at gf_rx**: each miss stands in signoff/pending with its figure, cause and attempts. A second whole run, of **f415800** (runs/2026-12-25-run-f415800.rst, one invocation from a clean checkout, with the top's gate clones and the clock ports at the partitions' north edge), gave **SIGNOFF PASS at gf_chan** again. After the top's ECO round gf_rx met setup at every corner (+26.8 ps at SS) and missed hold by 0.1 ps at FF on one endpoint and the slew limit on one pin (0.3315 ns), and its sign-off of gf_rx ended **SIGNOFF OPEN** with 27 checks passing and only slack and electrical open; its flat func session at SS passed (setup +14.4 ps, hold +16.6 ps) and put core_clk at 717.3 ps with 118.0 ps of skew; its other own checks, hand-off views and reports had not ended when the session's work was landed, so the other own-check rows stay at the run of f0bba31. Rows marked a530ee3 or a4a355e come from the last run that measured them. The locked limits carry the planned cell counts since 2de58bf: those verdicts were given under the earlier size bars (78,000 and 49,500 logic cells), and against the new ones (39,000 and 24,750) size fails at both levels (gf_chan:size, gf_rx:size; runs/2026-12-26-size-trials.rst). A third whole run, of **2de58bf** (runs/2026-12-26-run-2de58bf.rst; the margins at global route of 15c42b3 and the new limits), had not ended when these figures were written: its partition repeated the run of f415800 (setup +3.7 ps, hold +5.8 ps) and its sign-off ended **SIGNOFF OPEN at gf_chan** with 26 checks passing and size alone open (51,485 logic cells, at most 39,000), and its top reached global route at +22.3 ps of setup (+0.18 ps in the run of f415800) with no overflow, routed clean, and read at its ECO probe setup -1.3 ps (2 endpoints), hold -8.2 ps at FF (20) and no slew pin. The run was stopped in its round's route, which could not end before the session did. On a copy of that routed top, the finishing step's swaps of 20 cells between threshold flavors, run by hand in place of the round, gave **setup +0.106 ps, hold +0.722 ps and no slew pin in sign-off's timing check** (runs/2026-12-26-finishing-step.rst), and the whole sign-off of that copy passed every check that had ended by 16:13 (23 checks: slack, electrical, lvs, ir, clocks, equiv, gatesim and 16 more) with size open, drc, routing, mutants, levels and goals still running; make signoff itself still runs the round first, so the top is not signed off.
+Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout of commit c9e6668 (runs/2026-12-23-closing-run.rst). The figures below come from the whole run of **f0bba31**, the latest that has ended (runs/2026-12-25-run-f0bba31.rst): `make signoff NUM_CORES=12` from a clean checkout into an empty build folder, stopped by the session's end after the top's ECO round and started again in the same checkout and build folder in the next session, which built only the rest (the top's GDS, both sign-off runs, the hand-off views, the own checks and the reports). It gave **SIGNOFF PASS at gf_chan** (27 checks) and **SIGNOFF FAIL at gf_rx**: the check levels failed only because the restart began both sign-off runs together (it passed once the partition's run had ended, and mk/signoff.mk now orders them), and slack and electrical are open; every other check of gf_rx passed. **The design is signed off at neither level**: each miss stands in signoff/pending with its figure, cause and attempts. A second whole run, of **f415800** (runs/2026-12-25-run-f415800.rst, one invocation from a clean checkout, with the top's gate clones and the clock ports at the partitions' north edge), gave **SIGNOFF PASS at gf_chan** again. After the top's ECO round gf_rx met setup at every corner (+26.8 ps at SS) and missed hold by 0.1 ps at FF on one endpoint and the slew limit on one pin (0.3315 ns), and its sign-off of gf_rx ended **SIGNOFF OPEN** with 27 checks passing and only slack and electrical open; its flat func session at SS passed (setup +14.4 ps, hold +16.6 ps) and put core_clk at 717.3 ps with 118.0 ps of skew; its other own checks, hand-off views and reports had not ended when the session's work was landed, so the other own-check rows stay at the run of f0bba31. Rows marked a530ee3 or a4a355e come from the last run that measured them. The locked limits carry the planned cell counts since 2de58bf: those verdicts were given under the earlier size bars (78,000 and 49,500 logic cells), and against the new ones (39,000 and 24,750) size fails at both levels (gf_chan:size, gf_rx:size; runs/2026-12-26-size-trials.rst). A third whole run, of **2de58bf** (runs/2026-12-26-run-2de58bf.rst; the margins at global route of 15c42b3 and the new limits), had not ended when these figures were written: its partition repeated the run of f415800 (setup +3.7 ps, hold +5.8 ps) and its sign-off ended **SIGNOFF OPEN at gf_chan** with 26 checks passing and size alone open (51,485 logic cells, at most 39,000), and its top reached global route at +22.3 ps of setup (+0.18 ps in the run of f415800) with no overflow, routed clean, and read at its ECO probe setup -1.3 ps (2 endpoints), hold -8.2 ps at FF (20) and no slew pin. The run was stopped in its round's route, which could not end before the session did. On a copy of that routed top, the finishing step's swaps of 20 cells between threshold flavors, run by hand in place of the round, gave **setup +0.106 ps, hold +0.722 ps and no slew pin in sign-off's timing check** (runs/2026-12-26-finishing-step.rst), and the whole sign-off of that copy passed every check that had ended by 16:13 (23 checks: slack, electrical, lvs, ir, clocks, equiv, gatesim and 16 more) with size open, drc, routing, mutants, levels and goals still running; make signoff itself still runs the round first, so the top is not signed off.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
@@ -39,9 +39,9 @@ Release 1.0 (tag v1.0) was cut from one `make signoff` run from a clean checkout
 
 ## Status
 
-Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed by whole `make signoff` runs with hand-off views, own checks and four-instance reports (c9e6668, a530ee3, f0bba31), the integration notes (doc/integration.rst), the fixed outlines, the ECO round's route (clean at both levels), **gf_chan sign-off (SIGNOFF PASS from one `make signoff` invocation on clean checkouts of a882e62 and f0bba31)**, DRC, LVS and routing at both levels, scan and reset simulations, flat timing in mode shift, the clock-pin slew and port skew, cfg_clk and lane insertion.
+Closed: specification, review (R1 to R25), RTL (frozen; since the freeze only changes with a failing check as reason), testbench with mutants and coverage, constraints of both modes, both levels routed by whole `make signoff` runs with hand-off views, own checks and four-instance reports (c9e6668, a530ee3, f0bba31), the integration notes (doc/integration.rst), the fixed outlines, the ECO round's route (clean at both levels), DRC, LVS and routing at both levels, scan and reset simulations, flat timing in mode shift, the clock-pin slew and port skew, cfg_clk and lane insertion.
 
-Open, each in signoff/pending with its figure, cause and attempts: the cell counts (gf_chan:size, gf_rx:size), about twice the plan at both levels, against the locked bars of 1.5 times the plan, which the design misses since they were locked (2de58bf): synthesis-only trials put the cause in the ABC speed script, the kept small arithmetic modules and the registers with their inverters, and found a synthesis that brings the partition under its bar on ideal wires, which no placed or routed run has yet carried, and none that brings the top under its own; the top's hold (-0.1 ps on one endpoint) and one slew pin after its ECO round in the run of f415800 (gf_rx:slack, gf_rx:electrical, eco_round): the round's route session routes every signal net again from a new global route, which moves repaired paths against the sessions' estimates (by 8.1 ps of hold in that run, by up to 74 ps of setup in the run of f0bba31); the top's repair at global route now aims at a 30 ps setup margin and a 30% slew margin (15c42b3), carried by the run of 2de58bf, which had not ended; a finishing step after each level's round (4452b81) now swaps cells between threshold flavors, which moves no wire, for the last misses: on the partition's database before its round it took hold from -3.5 to +1.9 ps and six slew pins to none as sign-off read them, and no whole run has carried it yet; flat func timing (the same top paths, and one partition-to-top path 8.3 ps short); core_clk insertion and skew through the hierarchy (clock_tree): about 150 ps of fixed path and four tree levels in the partition (349 to 394 ps of its own), and 257 to 290 ps from the port to the partition pins at the top. The top's gate clones (4aa7c2a) and the clock ports at the partitions' north edge (5d7e0b6) are in the run of f415800, whose sign-off, own checks and reports had not ended when these figures were written.
+Open, each in signoff/pending with its figure, cause and attempts: **the sign-off of gf_chan**, whose one miss is size (SIGNOFF OPEN in the run of 2de58bf with 26 checks passed; SIGNOFF PASS in the runs of a882e62, f0bba31 and f415800 under the earlier size bar of 78,000 logic cells); the sign-off of gf_rx; the cell counts (gf_chan:size, gf_rx:size), about twice the plan at both levels, against the locked bars of 1.5 times the plan, which the design misses since they were locked (2de58bf): synthesis-only trials put the cause in the ABC speed script, the kept small arithmetic modules and the registers with their inverters, and found a synthesis that brings the partition under its bar on ideal wires, which no placed or routed run has yet carried, and none that brings the top under its own; the top's hold (-0.1 ps on one endpoint) and one slew pin after its ECO round in the run of f415800 (gf_rx:slack, gf_rx:electrical, eco_round): the round's route session routes every signal net again from a new global route, which moves repaired paths against the sessions' estimates (by 8.1 ps of hold in that run, by up to 74 ps of setup in the run of f0bba31); the top's repair at global route now aims at a 30 ps setup margin and a 30% slew margin (15c42b3), carried by the run of 2de58bf, which had not ended; a finishing step after each level's round (4452b81) now swaps cells between threshold flavors, which moves no wire, for the last misses: on the partition's database before its round it took hold from -3.5 to +1.9 ps and six slew pins to none as sign-off read them, and no whole run has carried it yet; flat func timing (the same top paths, and one partition-to-top path 8.3 ps short); core_clk insertion and skew through the hierarchy (clock_tree): about 150 ps of fixed path and four tree levels in the partition (349 to 394 ps of its own), and 257 to 290 ps from the port to the partition pins at the top. The top's gate clones (4aa7c2a) and the clock ports at the partitions' north edge (5d7e0b6) are in the run of f415800, whose sign-off, own checks and reports had not ended when these figures were written.
 
 ## Use
 
