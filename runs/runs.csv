@@ -64,3 +64,8 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-26,gf_chan,sign-off (run of 2de58bf; one invocation from a clean checkout),2026-12-26-run-2de58bf.rst,,,8804,83.7 x 165.5,,+3.7,,,,+5.8,0,0,SIGNOFF OPEN (26 passed; size open at 51485 logic cells against 39000)
 2026-12-26,gf_rx,ECO probe of the routed top (run of 2de58bf; margins at global route),2026-12-26-run-2de58bf.rst,,,,527.3 x 263.8,,-1.3,,,,-8.2,0,0,2 setup and 20 hold endpoints; no slew pin; routed clean in 77 minutes
 2026-12-26,gf_rx,finishing step by hand on that routed top in place of the round (copy),2026-12-26-finishing-step.rst,,,,527.3 x 263.8,,+0.1,,,,+0.7,0,,20 cells swapped between flavors; sign-off's timing check: setup +0.106 ps and hold +0.722 ps and no slew pin
+2026-12-26,gf_chan,sign-off (run of 84e706f over the kept build of 2de58bf),2026-12-26-run-84e706f.rst,,,8804,83.7 x 165.5,,+3.7,,,,+5.8,0,0,SIGNOFF OPEN (26 passed; size open at 51485 logic cells against 39000); the finishing step had nothing to mend
+2026-12-26,gf_rx,finishing step before the ECO round (run of 84e706f),2026-12-26-run-84e706f.rst,,,,527.3 x 263.8,,+0.1,,,,+0.7,0,,20 cells swapped between flavors; the round's probe found nothing to repair; no slew pin
+2026-12-26,gf_rx,sign-off (run of 84e706f over the kept build of 2de58bf),2026-12-26-run-84e706f.rst,,,5771,527.3 x 263.8,,+0.1,,,,+0.7,0,0,SIGNOFF OPEN (27 passed; size open at 33500 logic cells against 24750; levels open with the partition's verdict); slack 45 of 45 and electrical pass
+2026-12-26,gf_rx,synthesis trials of the top's registers (scratch clone),2026-12-26-top-registers.rst,,5229,,,,,,,,,,,NOA7 in the flattened relaxed synthesis: 23987 logic cells (33500 committed); top bench 21 of 21; not placed
+2026-12-26,gf_chan,global route of the smaller synthesis in an outline derived for 58% (scratch clone),2026-12-26-partition-outline.rst,44601,,,72.144 x 142.29,58.0,-389.9,,,,-16.8,0,,worst at the wgt_est_data inputs; register paths +151.4 ps; slack and hold before repair from one timing session with the route guides; 247 gcells at 90% usage or more

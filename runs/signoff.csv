@@ -14,16 +14,16 @@ gf_chan,synth_cells,58010
 gf_chan,timed_endpoints,32938
 gf_chan,wire_length_um,228414
 gf_rx,bench_re_per_cycle,1.412
-gf_rx,cell_area_um2,5795.89
+gf_rx,cell_area_um2,5770.87
 gf_rx,core_area_um2,137381
 gf_rx,die_area_um2,139085
 gf_rx,excepted_endpoints,234
 gf_rx,exceptions,8
-gf_rx,hold_slack_ns,-0.01974
+gf_rx,hold_slack_ns,0.000722
 gf_rx,max_delays_ns,0.45
 gf_rx,period_ns,0.9042
-gf_rx,power_mw,78.5038
-gf_rx,setup_slack_ns,-0.028593
+gf_rx,power_mw,126.962
+gf_rx,setup_slack_ns,0.000106
 gf_rx,synth_cells,36578
-gf_rx,timed_endpoints,28184
-gf_rx,wire_length_um,598162
+gf_rx,timed_endpoints,28194
+gf_rx,wire_length_um,595659
