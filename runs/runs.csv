@@ -69,3 +69,4 @@ date,level,stage,record,cells,flops,cell_area_um2,die_um,utilization_pct,wns_cor
 2026-12-26,gf_rx,sign-off (run of 84e706f over the kept build of 2de58bf),2026-12-26-run-84e706f.rst,,,5771,527.3 x 263.8,,+0.1,,,,+0.7,0,0,SIGNOFF OPEN (27 passed; size open at 33500 logic cells against 24750; levels open with the partition's verdict); slack 45 of 45 and electrical pass
 2026-12-26,gf_rx,synthesis trials of the top's registers (scratch clone),2026-12-26-top-registers.rst,,5229,,,,,,,,,,,NOA7 in the flattened relaxed synthesis: 23987 logic cells (33500 committed); top bench 21 of 21; not placed
 2026-12-26,gf_chan,global route of the smaller synthesis in an outline derived for 58% (scratch clone),2026-12-26-partition-outline.rst,44601,,,72.144 x 142.29,58.0,-389.9,,,,-16.8,0,,worst at the wgt_est_data inputs; register paths +151.4 ps; slack and hold before repair from one timing session with the route guides; 247 gcells at 90% usage or more
+2026-12-26,gf_rx,flat finishing trial on a copy of the routed top of the run of 84e706f,2026-12-26-flat-swaps.rst,,,5771,527.3 x 263.8,,+2.6,,,,+0.7,0,0,9 u_lockstep cells to SL chosen in a flat session; flat func setup -29.8 to +0.0 ps; the copy's sign-off SIGNOFF OPEN (28 passed; size open)

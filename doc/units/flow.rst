@@ -236,6 +236,29 @@ Nets held by case analysis in sign-off's constraints, such as scan_mode in
 mode func, are not repaired by the round. The flow itself leaves them free
 so that they are buffered before routing.
 
+Finishing step
+--------------
+
+A finishing step follows the round at each level (mk/flow.mk,
+``eco_finish``). ``signoff run --only timing`` reads the level again, and
+each mode with a setup, hold or slew miss at SS or FF gets one session
+(scripts/eco_vt_finish.tcl) with both corners loaded, timed with sign-off's
+constraints and parasitics of that mode. It mends hold to 2 ps with slower
+threshold flavors on the cells with the most setup to spare, and setup and
+slew with faster ones. A swap stays only when the paths through the cell
+keep 10 ps of setup, or 2 ps of hold, and no worst slack, slew or
+capacitance count gets worse. The kit's
+flavors share their outline and pins, so a swap moves no cell and no wire
+and sign-off's parasitics stay valid. The final report runs again after a
+swap.
+
+At the top the step also runs before the round, in its own folder
+(prefinish). The round's route session routes every signal net again and
+moves repaired paths by several ps there, so the swaps come first and the
+round repairs only what they leave. The step reads sign-off's timing, in
+which the partitions are their timing models, so a miss that only the flat
+timing of both levels shows is not mended.
+
 Checks
 ------
 

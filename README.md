@@ -46,7 +46,7 @@ Closed: specification, review (R1 to R25), RTL (frozen, changed since only with 
 Open:
 
 - The cell counts (gf_chan:size, gf_rx:size), about twice the plan at both levels. Synthesis trials put the cause in the ABC speed script, the kept small arithmetic modules and the registers with their inverters (runs/2026-12-26-size-trials.rst). A flattened synthesis with a relaxed script brings the partition to 37,962 logic cells, and it reached global route without overflow in an outline derived again for 58% (runs/2026-12-26-partition-outline.rst). The top needs fewer registers as well, and one set of RTL changes measured 23,987 logic cells with the top bench passing (runs/2026-12-26-top-registers.rst). None of this is in the RTL or the flow yet, and it needs a whole run of both levels.
-- Flat timing in mode func (flat_timing). Paths from the partitions' outputs into the top's lockstep logic arrive about 30 ps later flat than in sign-off's timing, which sees the partition through its timing model.
+- Flat timing in mode func (flat_timing). Paths from the partitions' outputs into the top's lockstep logic arrive about 30 ps later flat than in sign-off's timing, which sees the partition through its timing model. On a copy of the routed top, nine flavor swaps chosen in a flat session closed them (+0.0 ps, hold unchanged) and the copy's sign-off gave SIGNOFF OPEN with size alone open, as in the run (runs/2026-12-26-flat-swaps.rst), but make signoff does not run that session yet.
 - core_clk insertion and skew through the hierarchy (clock_tree). The partition's own tree takes 349 to 394 ps behind about 150 ps of fixed path, and the top adds 257 to 290 ps from the port to the partition pins.
 - The ECO round's route session at the top routes every signal net again (eco_round). make signoff now runs the finishing step before the round at the top, and in the run of 84e706f the round had nothing to repair.
 
