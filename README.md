@@ -12,7 +12,7 @@ The specification is [doc/plan.rst](doc/plan.rst), with the ports, registers and
 
 The figures come from `make signoff NUM_CORES=12` at commit 84e706f, run over the kept build folder of the whole run of 2de58bf (runs/2026-12-26-run-84e706f.rst). Synthesis, placement, clock tree and routing of both levels are that run's, which built them from an empty folder. This run redid the top's final stage with its finishing step and ECO round, the GDS, both sign-off runs, the hand-off views, the own checks and the reports. Its checkout was moved to 9f8aa2e, which changes pending rows and documents only, before the top's sign-off began. Release 1.0 (tag v1.0) was cut earlier from the closing run of c9e6668 (runs/2026-12-23-closing-run.rst).
 
-**The design is signed off at neither level.** Both levels fail sign-off's size check alone. gf_chan gives SIGNOFF OPEN with 26 checks passing, and gf_rx gives SIGNOFF OPEN with 27 passing, its levels check open only because the partition's verdict is OPEN. The top meets setup, hold, slew and capacitance at every corner and mode in sign-off's timing. Of the project's own checks, flat timing in mode func and the core_clk tree miss their targets. Every miss stands in signoff/pending with its figure, cause and attempts.
+**The design is signed off at neither level.** Both levels fail sign-off's size check alone. gf_chan gives SIGNOFF OPEN with 26 checks passing, and gf_rx gives SIGNOFF OPEN with 27 passing, its levels check open only because the partition's verdict is OPEN. The top meets setup, hold, slew and capacitance at every corner and mode in sign-off's timing. Of the project's own checks, flat timing in mode func and the core_clk tree miss their targets, so the run's `make signoff` ended with an error. Every miss stands in signoff/pending with its figure, cause and attempts.
 
 | target | specification | measured | state |
 |---|---|---|---|
@@ -47,7 +47,7 @@ Open:
 
 - The cell counts (gf_chan:size, gf_rx:size), about twice the plan at both levels. Synthesis trials put the cause in the ABC speed script, the kept small arithmetic modules and the registers with their inverters (runs/2026-12-26-size-trials.rst). A flattened synthesis with a relaxed script brings the partition to 37,962 logic cells, and it reached global route without overflow in an outline derived again for 58% (runs/2026-12-26-partition-outline.rst). The top needs fewer registers as well, and one set of RTL changes measured 23,987 logic cells with the top bench passing (runs/2026-12-26-top-registers.rst). None of this is in the RTL or the flow yet, and it needs a whole run of both levels.
 - Flat timing in mode func (flat_timing). Paths from the partitions' outputs into the top's lockstep logic arrive about 30 ps later flat than in sign-off's timing, which sees the partition through its timing model. On a copy of the routed top, nine flavor swaps chosen in a flat session closed them (+0.0 ps, hold unchanged) and the copy's sign-off gave SIGNOFF OPEN with size alone open, as in the run (runs/2026-12-26-flat-swaps.rst), but make signoff does not run that session yet.
-- core_clk insertion and skew through the hierarchy (clock_tree). The partition's own tree takes 349 to 394 ps behind about 150 ps of fixed path, and the top adds 257 to 290 ps from the port to the partition pins.
+- core_clk insertion and skew through the hierarchy (clock_tree). The partition's own tree takes 349 to 394 ps behind about 150 ps of fixed path (read on the routed partition of the run of f0bba31), and the top adds about 270 ps from the port to the partition pins (270.4 ps to u_chan0's pin at SS in sign-off's timing of the top).
 - The ECO round's route session at the top routes every signal net again (eco_round). make signoff now runs the finishing step before the round at the top, and in the run of 84e706f the round had nothing to repair.
 
 ## Use
