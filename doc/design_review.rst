@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - Lanes at different ppm offsets, each sending a word every lane cycle, drift apart and overrun the buffers within the first slot.
      - Every lane carries the same words a slot at no more than a -200 ppm lane's rate. The buffers absorb phase and skew only.
-     - bench run workload (-200 to +200 ppm, high-water marks held to 27 of 32)
+     - bench run workload (-200 to +200 ppm, high-water marks held to 27 of 32 and to the lanes' skews)
    * - R6
      - medium
      - Rotated correlation writes starting at hypothesis 2p collide on one macro at 4 and 6 hypotheses.

@@ -7,7 +7,7 @@ check_floorplan = openroad -python scripts/check_floorplan.py
 # every part runs, and the target fails at the end if any part failed
 ci:
 	status=0; \
-	$(MAKE) -k -j 3 ci-function place-chan synth-rx || status=1; \
+	$(MAKE) -k -j 3 ci-function place-chan synth-rx units-top high-water-fails || status=1; \
 	$(MAKE) -k -j 2 ci-early ci-placed || status=1; \
 	$(MAKE) -k check-floorplan-chan check-floorplan-fails || status=1; \
 	exit $$status

@@ -8,7 +8,7 @@ RX_SYNTH   ?= $(SIMS_FLOW)/gf_rx/results/asap7/gf_rx/base/1_2_yosys.v
 SIM_THREADS ?= 2
 
 .PHONY: sims scan-sim scan-sim-fails reset-sim reset-sim-rtl reset-sim-netlist reset-sim-fails sims-force
-.PHONY: assertion-fails
+.PHONY: assertion-fails high-water-fails
 
 sims: scan-sim reset-sim
 
@@ -147,3 +147,23 @@ assertion-fails:
 	  echo "the bench passed a stuck send order"; exit 1; fi
 	grep -m1 "Assertion failed" $(assertion_bad)/review.log | grep "corr_bank: hypothesis"
 	grep -m1 "Assertion failed" $(assertion_bad)/review.log | awk -F'[][]' '$$2 < 20000 { exit 1 }'
+
+# the bench's high-water check must fail on registers that read panel p's
+# second lane's mark into its first lane's field (tests/cases/high_water_lane.sed)
+high_water_bad      = $(SIMS_DIR)/high_water_bad
+high_water_bad_file = $(CURDIR)/rtl/registers.sv
+
+high-water-fails:
+	mkdir -p $(high_water_bad)
+	sed -f tests/cases/high_water_lane.sed $(high_water_bad_file) > $(high_water_bad)/registers.sv
+	! cmp -s $(high_water_bad_file) $(high_water_bad)/registers.sv
+	rm -rf $(high_water_bad)/obj
+	verilator --binary --timing --timescale 1ns/1ps -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module gf_rx_tb -Mdir $(high_water_bad)/obj \
+	  $(filter-out $(high_water_bad_file),$(rtl_files)) $(high_water_bad)/registers.sv tb/models/fakeram_256x64.v \
+	  tb/models/fakeram_256x128.v tests/units/chan/ICGx2_ASAP7_75t_R.sv tb/gf_rx_tb.sv \
+	  > $(high_water_bad)/build.log 2>&1 || { grep %Error $(high_water_bad)/build.log | head; exit 1; }
+	$(high_water_bad)/obj/Vgf_rx_tb +test=workload +period_ns=0.9042 > $(high_water_bad)/workload.log 2>&1 || true
+	if grep -qx "BENCH PASS" $(high_water_bad)/workload.log; then \
+	  echo "the bench passed a lane's high-water mark read from another lane"; exit 1; fi
+	grep "high-water mark plus skew from .* more than 2 apart" $(high_water_bad)/workload.log

@@ -18,6 +18,10 @@ SCRAMBLE = [(1001, 0), (1002, 1), (517, 0), (2048, 1), (40000, 0), (65535, 1), (
             (4660, 0), (22136, 1)]
 POSITIONS_PER_CYCLE = 904200.0 / INTERVAL_FS
 HIGH_WATER_LIMIT = 27
+# mark plus skew in words, over the eight lanes: one word for the lane clock
+# edge at which a word that falls due is sent, one for the core cycle in which
+# the synchronized write pointer shows it
+HIGH_WATER_SPREAD = 2
 
 OP_END = 0
 OP_WRITE = 1
@@ -405,7 +409,7 @@ def workload():
     s.wait_lane(0, s.slot_index(len(s.slots)))
     s.op(OP_FIGURE_STOP)
     s.finish()
-    s.op(OP_HIGH_WATER, HIGH_WATER_LIMIT)
+    s.op(OP_HIGH_WATER, HIGH_WATER_LIMIT, HIGH_WATER_SPREAD)
     s.read(m.REG_LANE_STATUS, 0x000F0000, 0x000FFFFF)
     s.close(clear=True)
     return s

@@ -736,23 +736,48 @@ module gf_rx_tb;
       fail($sformatf("read %h: %h, expected %h under mask %h", address, value, expected, mask));
   endtask
 
-  // high-water marks against the buffer budget
-  task automatic check_high_water(input int limit);
+  // high-water marks against the buffer budget, and against the lanes' skews:
+  // every panel's lanes are popped in the same cycle, so a lane that starts
+  // its stream skew_k words after the first holds skew_k words fewer, and
+  // mark_k + skew_k is one figure for all eight lanes, to within the words
+  // that one lane-clock edge and one core cycle of synchronization give
+  // (the spread, from the case); a mark read from another lane's buffer, or
+  // one that never rises, leaves it
+  task automatic check_high_water(input int limit, input int spread);
     logic [31:0] low;
     logic [31:0] high;
     int          mark;
     int          highest;
+    int          skew;
+    int          level;
+    int          level_min;
+    int          level_max;
     axi_read(12'h020, low);
     axi_read(12'h024, high);
     highest = 0;
+    level_min = 1 << 30;
+    level_max = -1;
     for (int k = 0; k < 8; k++) begin
       mark = k < 4 ? int'(low[8 * k +: 6]) : int'(high[8 * (k - 4) +: 6]);
+      skew = int'($rtoi($itor(stim[H_SKEW + k]) / $itor(stim[H_INTERVAL]) + 0.5));
+      level = mark + skew;
       if (mark > highest)
         highest = mark;
       if (mark > limit)
         fail($sformatf("lane %0d high-water mark %0d over %0d", k, mark, limit));
+      if (level < level_min)
+        level_min = level;
+      if (level > level_max)
+        level_max = level;
+      $display("lane %0d high-water mark %0d, skew %0d words, sum %0d", k, mark, skew, level);
     end
-    $display("high-water marks %h %h, highest %0d of %0d allowed", low, high, highest, limit);
+    if (spread <= 0)
+      fail($sformatf("high-water check with a spread of %0d: the case gives none", spread));
+    if (level_max - level_min > spread)
+      fail($sformatf("high-water mark plus skew from %0d to %0d over the lanes, more than %0d apart",
+                     level_min, level_max, spread));
+    $display("high-water marks %h %h, highest %0d of %0d allowed, mark plus skew %0d to %0d", low, high, highest,
+             limit, level_min, level_max);
   endtask
 
   task automatic core_step();
@@ -936,7 +961,7 @@ module gf_rx_tb;
           figure_on = 1'b0;
           figure_cycles = cycle - figure_start;
         end
-        OP_HIGH_WATER: check_high_water(a);
+        OP_HIGH_WATER: check_high_water(a, b);
         OP_WAIT_BEATS: begin
           while (beats_seen < a)
             core_step();

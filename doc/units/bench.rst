@@ -117,6 +117,8 @@ Checks
      - a read issued at the edge of a write to the same register returns the old value, and one issued an edge later the new value
    * - resets
      - dec_valid, axi_awready, axi_wready, axi_arready and cfg_clk_o are 0 from the third cycle of rst_n, and the three readies are 0 from the third cfg_clk cycle of cfg_rst_n. A lane whose clock is stopped through rst_n reads as stopped in the first read after it.
+   * - high-water marks
+     - Each at most the case's limit (27 of 32). All lanes are popped in the same cycle, so a lane whose stream starts s words after the first lane's holds s words fewer: each lane's mark plus its skew in words (0, 2, 4, 1, 3, 5, 7, 7 for lanes 0 to 7) must lie within the case's spread of 2 words over the eight lanes, one word for the lane-clock edge at which a word that falls due is sent and one for the core cycle of the synchronized write pointer. A mark read from another lane's field, or one that never rises, leaves that spread; workload reads 18 for lanes 0 to 6 and 19 for lane 7. Lanes 6 and 7 share a skew of 7 words, so an exchange of their two fields does not show here; the top's unit bench, which gives every lane's field its own value, shows it.
    * - register reads
      - equal to the value written, the reset value or the model's counters, under the mask that the program gives
    * - stimulus
@@ -124,7 +126,7 @@ Checks
 
 A run prints BENCH PASS as its last line only when no check failed. A watchdog ends the run with BENCH FAIL after 1.15 times the stream's length plus 20 us.
 
-The RTL's assertions are checked only from the first reset of their module on. A netlist started from random state can present a clock edge before any reset, with registers that hold nothing yet, so each module with assertions sets a flag at its first reset, which synthesis does not see. ``make assertion-fails`` runs the review run from a random start (``+verilator+rand+reset+2``) on RTL whose corr_bank send order is stuck on its first hypothesis (tests/cases/corr_bank_order.sed), and passes only when corr_bank's assertion reports it, after reset.
+The RTL's assertions are checked only from the first reset of their module on. A netlist started from random state can present a clock edge before any reset, with registers that hold nothing yet, so each module with assertions sets a flag at its first reset, which synthesis does not see. ``make assertion-fails`` runs the review run from a random start (``+verilator+rand+reset+2``) on RTL whose corr_bank send order is stuck on its first hypothesis (tests/cases/corr_bank_order.sed), and passes only when corr_bank's assertion reports it, after reset. ``make high-water-fails`` runs workload on registers that read panel p's second lane's mark into its first lane's field and leave the second lane's field undriven (tests/cases/high_water_lane.sed), and passes only when the high-water check reports a spread of mark plus skew above 2 words (1 to 21 words there). ``make ci`` runs both of these and the top's unit bench.
 
 Runs
 ----
@@ -137,7 +139,7 @@ Runs
      - what it does and checks
      - finding
    * - workload
-     - Four slots of three or four devices each, with a weak device below the threshold and an admission at beam 2, all lanes at the common word rate with 8 words of skew and ppm from -200 to +200. Prints ``FIGURE re_per_cycle``, the RE words given to each partition per core cycle over the four slots, and fails below 0.64. Reads the high-water marks and holds each to 27 of 32, reads the overflow flags, tests byte strobes, unmapped addresses (SCRAMBLE_h for h = HYPOTHESES among them) and STATUS_CLEAR. THRESHOLD and REPETITIONS are written with a read of the same register issued at the same edge, and THRESHOLD once more with the read one edge later. After the stream each lane clock leaves out four edges in turn, a gap well under the monitor's 12 cycles, and the mask must still hold all four panels.
+     - Four slots of three or four devices each, with a weak device below the threshold and an admission at beam 2, all lanes at the common word rate with 8 words of skew and ppm from -200 to +200. Prints ``FIGURE re_per_cycle``, the RE words given to each partition per core cycle over the four slots, and fails below 0.64. Reads the high-water marks, holds each to 27 of 32 and each lane's mark plus its skew to within 2 words of every other lane's (below), reads the overflow flags, tests byte strobes, unmapped addresses (SCRAMBLE_h for h = HYPOTHESES among them) and STATUS_CLEAR. THRESHOLD and REPETITIONS are written with a read of the same register issued at the same edge, and THRESHOLD once more with the read one edge later. After the stream each lane clock leaves out four edges in turn, a gap well under the monitor's 12 cycles, and the mask must still hold all four panels.
      - R5
    * - clock_stop
      - Lane 7 has no clock when rst_n is released (its stopped bit is read) and starts in the warm-up slot, so panel 3 joins at the next header. Lane 2 then stops in symbol 6 of a slot with devices: the panel mask is read 20 cycles after its last word, its stopped bit later, and every RE around the drop is checked against both values. The lane restarts in symbol 9 and panel 1 rejoins at the next header.

@@ -186,7 +186,7 @@ After either reset is released, the readies rise at the third rising edge of cfg
 Verification
 ------------
 
-The unit testbench (tests/units/top, run by its run.sh from the repository root) builds clocks, axi_slave and registers with Verilator and drives the AXI4-Lite port on the falling edge of cfg_clk. It checks every read against a register model, and every partition entry against the expected address and per-partition data, one entry per mirrored write and none otherwise.
+The unit testbench (tests/units/top, run by its run.sh from the repository root, or by ``make units-top``, which ``make ci`` runs) builds clocks, axi_slave and registers with Verilator and drives the AXI4-Lite port on the falling edge of cfg_clk. It checks every read against a register model, and every partition entry against the expected address and per-partition data, one entry per mirrored write and none otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ The unit testbench (tests/units/top, run by its run.sh from the repository root)
    * - partition entries
      - each LANE_RESET bit reaches its partition and lane, STATUS_CLEAR bits 0 and 1 as data bits 2 and 3, entry sent before the response
    * - status and counters
-     - LANE_STATUS, HIGH_WATER_LO and HI, REGIONS, counters with clear, strobe and wrap, a pulse in the cycle of a clear
+     - LANE_STATUS, HIGH_WATER_LO and HI with its own value in each lane's field, REGIONS, counters with clear, strobe and wrap, a pulse in the cycle of a clear
    * - read and write together
      - same edge returns the old value, one edge later the new, one edge earlier the old, at THRESHOLD and CARRIER
    * - cfg_rst_n alone
@@ -214,4 +214,4 @@ The unit testbench (tests/units/top, run by its run.sh from the repository root)
    * - phase
      - cfg_phase equals cfg_clk in every core cycle after reset
 
-The run ends with TB PASS after 982 checks. Each of the following faults, put into a copy of the RTL, makes it fail: inverted phase, requests taken in both core cycles, read sampled a cycle late, ungated ready or bvalid, response issued with the request, swapped clear bits, wrong lane pair, clear winning over a pulse, strobes ignored, wrong CARRIER reset value, cfg reset without cfg_rst_n, divider held in reset, divider running through rst_n, an unmapped offset aliased, and no entry for STATUS_CLEAR.
+The run ends with TB PASS after 982 checks. Each of the following faults, put into a copy of the RTL, makes it fail: inverted phase, requests taken in both core cycles, read sampled a cycle late, ungated ready or bvalid, response issued with the request, swapped clear bits, wrong lane pair, clear winning over a pulse, strobes ignored, wrong CARRIER reset value, cfg reset without cfg_rst_n, divider held in reset, divider running through rst_n, an unmapped offset aliased, no entry for STATUS_CLEAR, and panel p's second lane's high-water mark read into its first lane's field (tests/cases/high_water_lane.sed: 12 errors).

@@ -56,7 +56,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants at both levels, the flow of gf_chan through global placement, `signoff run --early` at both levels and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants at both levels, the top's unit bench, the bench's high-water check on a bad register file, the flow of gf_chan through global placement, `signoff run --early` at both levels and the floorplan check |
 | `make model` | the Murphi models of the lane protocol |
 | `make place` | both levels through global placement |
 | `make gds-chan gds-rx views-chan` | each level to GDS, and the partition's timing views from its routed database |
